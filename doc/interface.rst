@@ -1,0 +1,164 @@
+.. ============================================================
+.. interface.rst   Opah-GRP ports, registers and outcomes
+.. ============================================================
+
+==============================
+Opah-GRP interface
+==============================
+
+1. Ports
+========
+
+The ports are grouped by interface. Each group's prefix carries its timing
+budget, which is the external share of the period of its clock, as given in
+the following table.
+
+==================  =====================================================  ====  ========  ======  =====
+Interface           Ports                                                  Bits  Clock     Budget  Edge
+==================  =====================================================  ====  ========  ======  =====
+Candidates          sch_cand_valid, sch_cand_ready, sch_cand_data[33:0]    36    clk_core  45%     west
+Results             sch_res_valid, sch_res_ready, sch_res_data[63:0]       66    clk_core  45%     west
+Channel write       chw_valid, chw_ready, chw_addr[11:0], chw_data[127:0]  142   clk_core  50%     east
+Register port       reg_req, reg_we, reg_addr[11:0], reg_wdata[31:0],      79    clk_reg   40%     north
+                    reg_ack, reg_rdata[31:0]
+Transmit bus in     txb_in_valid, txb_in_data[287:0]                       289   clk_tx    55%     north
+Transmit bus out    txb_out_valid, txb_out_data[287:0]                     289   clk_tx    55%     south
+Core clock, reset   clk_core, rst_core_n                                   2               async   west
+Other clocks        clk_tx, rst_tx_n, clk_reg, rst_reg_n                   4               async   north
+Scan                scan_en, scan_mode, scan_in[7:0], scan_out[7:0]        18    each      50%     west
+==================  =====================================================  ====  ========  ======  =====
+
+Every valid, ready and acknowledge output is low while its domain's reset is
+asserted, from the moment it asserts. In functional use scan_mode and scan_en
+are held low.
+
+2. Protocols
+============
+
+2.1 Valid/ready ports
+---------------------
+
+The candidate, result and channel-write ports transfer one word in each rising
+edge of clk_core at which valid and ready are both high. Valid must not wait
+for ready. The sender holds the word and valid until the transfer. The block
+never makes an output ready or valid depend on the same cycle's input valid or
+ready, except chw_ready, which depends on the block's own memory schedule only.
+
+sch_cand_ready is low while the candidate queue holds 256 candidates, and for
+one cycle whenever the sequencer reads a candidate out of the queue macro,
+which is single-port. A candidate that arrives at an empty queue passes its
+input register without a queue read. The
+result port offers result words in the order of the candidates, and the
+best-group word of a batch right after the result word of its last
+candidate. A stalled result port fills the 256-word result buffer and then
+stops the engine. Queued candidates then wait, and none is lost.
+
+2.2 Channel write
+-----------------
+
+A channel write address selects its target with bit 11, as given in the
+following table.
+
+=========  =================  =================================================================
+addr[11]   Target             Fields
+=========  =================  =================================================================
+0          channel vector     bits 10:4 user, bits 3:0 subband; chw_data holds the vector
+1          SNR word           bits 10:4 user, bit 3 half h; chw_data[63:0] holds subbands 8h..8h+7
+=========  =================  =================================================================
+
+The port holds one accepted word, which is written in the next cycle unless
+its target macro is read by the engine in that cycle. A word that waits keeps
+chw_ready low, and is written in the first cycle its macro is free. A bank is
+read in four of every ten cycles during its subband, and the SNR memory in at
+most four of every ten cycles, so a word never waits more than four cycles.
+
+2.3 Register port
+-----------------
+
+The register port is a four-phase handshake on clk_reg. The master raises
+reg_req with reg_we, reg_addr and, for a write, reg_wdata stable. The block
+performs the access in clk_core and raises reg_ack, with reg_rdata valid for a
+read. The master drops reg_req, and the block then drops reg_ack. The master
+keeps address, write enable and data stable while reg_req is high, and raises
+reg_req again only after reg_ack has fallen. reg_rdata holds its value until the
+next read.
+
+3. Registers
+============
+
+Addresses are word addresses on reg_addr. Reads of unlisted addresses return
+zero, and writes to them are acknowledged and ignored. The registers are given
+in the following table.
+
+=============  ====================  ======  =====================================================
+Address        Name                  Access  Contents
+=============  ====================  ======  =====================================================
+0x000          ID                    R       0x4F475250
+0x001          COMMIT                R/W     write with bit 0 set: copy the shadow thresholds to
+                                             the active set; the acknowledge follows the copy.
+                                             Reads 0.
+0x002          STATUS                R       bits 8:0 candidates accepted and not yet taken for
+                                             prefetch, bits 24:16 result words held in the
+                                             result buffer
+0x010 + m      THRESH_SHADOW[m]      R/W     bits 11:0 shadow threshold Tm (m = 0..13), two's
+                                             complement; bits 31:12 read 0
+0x020 + m      THRESH_ACTIVE[m]      R       bits 11:0 active threshold Tm
+0x030 + w      USER_EN[w]            R/W     bit b enables user 32w + b (w = 0..3)
+0x800 + 2u     USER_LOW[u]           R/W     write: held as the low half of the next high-word
+                                             write; read: bits 31:0 of user u's entry
+0x801 + 2u     USER_HIGH[u]          R/W     write: writes {reg_wdata, held low word} to user u's
+                                             entry; read: bits 63:32 of user u's entry
+=============  ====================  ======  =====================================================
+
+The held low word is a single register for all users. A write to USER_HIGH[u]
+writes whatever low word was last written, to any user, so software writes the
+low word and then the high word of the same user. A user table entry is
+therefore always written whole, and no field of another user changes.
+Reset values are zero except ID and the thresholds (section 3.4 of the
+specification, in both sets).
+
+4. Meeting requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, or says that the order is free.
+
+==========================================  ===========================================================
+Requests                                    Outcome
+==========================================  ===========================================================
+Channel write and a read of the same bank   The read proceeds, the write waits one or more cycles with
+in one cycle                                chw_ready low (section 2.2).
+Channel write to a vector that a queued     The order is free. Each Gram entry uses the vector as stored
+or running candidate uses                   in the cycle of its read, so a candidate may see old vectors
+                                            on some subbands and new ones on others. Software changes a
+                                            user's vectors only while no queued candidate names it, or
+                                            accepts such a mixed result.
+SNR write and an SNR read in one cycle      The read proceeds, the write waits (section 2.2).
+SNR write to a word that a running          The order is free, per subband as for vectors.
+candidate uses
+User table write and the prefetch read of   The order is free for the whole entry: the candidate uses
+the same entry                              either the old or the new entry, never a mix of halves.
+                                            A write acknowledged before the candidate is accepted is
+                                            always seen. The entry is read once, at prefetch, and not
+                                            again when the candidate starts.
+User table access and a prefetch read in    The prefetch read proceeds, the register access waits; its
+one cycle                                   acknowledge is later.
+USER_EN write and the prefetch check        The order is free for that candidate. A write acknowledged
+                                            before the candidate is accepted is always seen.
+Threshold commit and a candidate in the     The copy happens at a candidate boundary of the threshold
+mapper                                      stage. Candidates whose results arrive before the commit
+                                            request is made use the old set, candidates accepted after
+                                            its acknowledge use the new set, and every candidate uses
+                                            one whole set (section 5.3 of the specification).
+Shadow threshold write while a commit is    Not possible: the commit is acknowledged only after the
+pending                                     copy, and the master makes one access at a time.
+Register access during rst_core_n           No acknowledge while the core is in reset. A request still
+                                            high when the reset ends is then performed.
+Register access overlapping a reset         Performed once, twice or not at all; the master repeats it
+                                            after both resets end (section 2.2 of the specification).
+Candidate offered with the queue full       sch_cand_ready is low; the candidate waits.
+Result buffer full                          The engine stops before the next candidate; no word is lost.
+A batch of only invalid or singular         Result words with their flags, then a best-group word with
+candidates                                  the none bit set.
+Equal scores in one batch                   The earlier candidate stays the best.
+==========================================  ===========================================================

@@ -1,0 +1,705 @@
+.. ============================================================
+.. plan.rst   Opah-GRP specification, floorplan and clocking
+.. ============================================================
+
+=====================================
+Opah-GRP group-rate predictor
+=====================================
+
+1. Function
+===========
+
+Opah-GRP predicts the rate of a multi-user MIMO group for the MAC's scheduler.
+The scheduler queues candidate groups of two to four single-stream users. For
+each candidate the block forms the Gram matrix of the users' 8-antenna channel
+vectors on each of sixteen 20 MHz subbands and finds each user's zero-forcing
+loss. It subtracts the loss from the user's single-user SNR, averages over the
+subbands, applies the user's backoff, thresholds and MCS cap, converts the
+rate to airtime for the user's queued bytes and scores the group. One result
+word per candidate, and one best-group word per batch, drain back to the
+scheduler.
+
+The SINR of user k on subband s is
+
+    SINR(k, s) = SNR(k, s) - 10 log10( g_kk [G^-1]_kk )
+
+where G is the Gram matrix of the stored vectors of the candidate's users on
+subband s. The product g_kk [G^-1]_kk is the zero-forcing loss. It is 1 (0 dB)
+for orthogonal users, and it does not change when a user's stored vector is
+scaled, so the stored vectors carry only direction and relative antenna gain
+and the SNR memory carries the level.
+
+The block is flat, in ASAP7, with 20 SRAM macros. The level and the top module
+are both named ``opah_grp``. The sizing parameter ``GRAM_LANES``, the number of
+complex multipliers of the Gram engine, is 8. At 8 lanes a four-user candidate
+takes 160 core cycles, so a 64-candidate batch ends in about 10,300 cycles
+(9.7 us at 1.06 GHz) and a single candidate's result appears within 256 cycles.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Their targets are given in the
+following table.
+
+========  =========  ===========  ===================  ==================  =====
+Clock     Frequency  Period (ps)  Setup uncert. (ps)   Hold uncert. (ps)   Edge
+========  =========  ===========  ===================  ==================  =====
+clk_core  1.06 GHz   943.3        28.3                 8                   west
+clk_tx    1.0 GHz    1000         30                   8                   north
+clk_reg   200 MHz    5000         150                  8                   north
+========  =========  ===========  ===================  ==================  =====
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast (FF) corners, with 5% on-chip variation and 10% on the SRAM macros, which
+have a typical timing view only.
+
+Signals cross between clk_core and clk_reg at the register port alone. The
+request level is synchronized into clk_core by two flip-flops, and the done
+level back into clk_reg the same way. Read data is held stable in clk_core
+registers while the request is high and is captured in clk_reg after the
+synchronized done rises. Every crossing path is bounded to one core period
+(943.3 ps) by a maximum-delay constraint. clk_tx shares no signal with the
+other clocks.
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset. A reset asserts asynchronously
+and is released through a two-stage synchronizer. Functional registers take the
+synchronized reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. The synchronizer output also gates every valid, ready and
+acknowledge output of its domain, so that no port accepts or offers a transfer
+while the logic behind it is in reset, from the moment the reset asserts. Every
+clock gate is enabled while its domain is in reset.
+
+The effect of each reset alone is given in the following table.
+
+============  ===============================================================  ===========================
+Reset         Cleared                                                          Kept
+============  ===============================================================  ===========================
+rst_core_n    candidate queue, pipeline, contexts, result buffer pointers,     channel, SNR and user table
+              best-group tracker, user enables, thresholds (to their reset     memories
+              values), held low word, core side of the register port
+rst_tx_n      both transmit stage valid bits                                   stage data, which follows its
+                                                                               input during the reset
+rst_reg_n     register-port acknowledge and the clk_reg side of the port       all core state
+============  ===============================================================  ===========================
+
+Each reset must be held low for at least 4 cycles of its own clock, and must
+be asserted while its clock runs or before the clock starts. Release is
+synchronized in the block, so the first transfer after a reset can take place
+in the third rising edge of the domain's clock after the reset pin rises. A
+reset of one domain does not disturb the others, with two exceptions at the
+register port, which spans clk_core and clk_reg. A register access that
+overlaps rst_core_n or rst_reg_n may be performed once, twice or not at all,
+and its acknowledge can fall before the request does. The master must repeat
+such an access after both resets have ended. Because rst_core_n clears the
+held low word of the user table, the repeated access of a user-table entry
+starts again from its low word.
+
+2.3 Modes
+---------
+
+``func`` is the functional mode at the periods above. ``shift`` is scan shift
+with all three clocks at 10 ns (100 MHz) and 300 ps of setup uncertainty. In
+``shift`` only ``scan_mode`` is held by case analysis. It bypasses the reset
+synchronizers and nothing else, so ``scan_en`` stays a timed input and its
+buffer tree is checked. Clock gates are ASAP7 ICG cells in a wrapper, with
+their test enable driven by ``scan_en``.
+
+3. Data formats
+===============
+
+3.1 Candidate
+-------------
+
+A candidate word is 34 bits wide, with the fields given in the following
+table.
+
+=======  ========  ================================================================
+Bits     Field     Meaning
+=======  ========  ================================================================
+6:0      user 0    user index 0..127
+13:7     user 1
+20:14    user 2    used when the size code is 1 or 2
+27:21    user 3    used when the size code is 2
+29:28    size      0, 1, 2 for two, three, four users; 3 is invalid
+32:30    tag       echoed in the result word
+33       last      closes the batch
+=======  ========  ================================================================
+
+A batch is every candidate up to and including one with the last flag. The
+users of a candidate are users 0 to n-1 of the word, where n is the size code
+plus two. A candidate is invalid when its size code is 3, when two of its used
+user indices are equal, or when one of its used users is not enabled.
+
+3.2 Channel vector and SNR
+--------------------------
+
+A channel vector holds 8 antennas of one user on one subband, 16 bits each, as
+given in the following table. I and Q are two's complement.
+
+===========================  =====================
+Bits                         Field
+===========================  =====================
+16a+7 : 16a                  I of antenna a (0..7)
+16a+15 : 16a+8               Q of antenna a
+===========================  =====================
+
+An SNR byte is unsigned, in steps of 0.25 dB (0 to 63.75 dB). The SNR word of
+user u and half h holds the bytes of subbands 8h to 8h+7, subband 8h+i in bits
+8i+7 : 8i.
+
+3.3 User table entry
+--------------------
+
+A user table entry is 64 bits wide, with the fields given in the following
+table.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+23:0     bytes          queued bytes, unsigned
+31:24    backoff        unsigned, 0.25 dB steps
+35:32    cap            highest MCS allowed; 14 and 15 mean no cap
+63:36    reserved       stored and read back, not used
+=======  =============  ===================================================
+
+3.4 Thresholds
+--------------
+
+Fourteen thresholds T0 to T13 are 12-bit two's complement values in 0.25 dB
+steps. A user is servable when its effective SINR is at least T0, and its MCS
+is the highest m for which the effective SINR is at least Tm. The reset values
+are given in the following table.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+m      0     1     2     3     4     5     6     7     8     9     10    11    12    13
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Tm     8     20    32    44    56    72    80    88    104   112   124   132   144   152
+dB     2     5     8     11    14    18    20    22    26    28    31    33    36    38
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+3.5 Result word
+---------------
+
+Each candidate gives one 64-bit result word, with the fields given in the
+following table.
+
+=======  ==========  ================================================================
+Bits     Field       Meaning
+=======  ==========  ================================================================
+15:0     mcs         4 bits per user, user k in bits 4k+3 : 4k; 15 for an unused or
+                     unservable user
+32:16    airtime     group airtime in OFDM symbols
+56:33    score       group score
+59:57    tag         the candidate's tag
+60       invalid     the candidate is invalid (section 3.1)
+61       singular    the zero-forcing solver found the matrix singular (section 4.4)
+62       last        the candidate's last flag
+63       kind        0
+=======  ==========  ================================================================
+
+A result with invalid or singular set has bits 56:0 zero. Invalid takes
+precedence, so singular is 0 on an invalid result.
+
+After the result word of a candidate with the last flag, the block sends the
+batch's best-group word, with the fields given in the following table.
+
+=======  ============  ==============================================================
+Bits     Field         Meaning
+=======  ============  ==============================================================
+23:0     score         score of the best candidate
+31:24    index         position of the best candidate in the batch (0 for the first)
+34:32    tag           tag of the best candidate
+46:35    reserved      0
+54:47    count         candidates in the batch, saturating at 255
+61:55    reserved      0
+62       none          no candidate of the batch qualified
+63       kind          1
+=======  ============  ==============================================================
+
+A candidate qualifies when it is neither invalid nor singular and its score is
+above zero. The best candidate is the first qualifying candidate with the
+highest score, so an equal score later in the batch never replaces it. With
+none set, bits 34:0 are zero. The index saturates at 255.
+
+4. Arithmetic
+=============
+
+All operations in this section are on integers. A right shift is arithmetic
+and rounds towards minus infinity. SAT18(x) limits x to the range -2^17 to
+2^17 - 1. The results are bit-exact, and the reference model computes the same
+values in the same order.
+
+4.1 Gram entries
+----------------
+
+For the candidate's users i and j on subband s, with vectors h_i and h_j,
+
+    G_ij = sum over a of h_i[a] conj(h_j[a])
+
+    Re G_ij = sum ( I_i I_j + Q_i Q_j ),   Im G_ij = sum ( Q_i I_j - I_i Q_j )
+
+Only i >= j is formed. The entries are exact, with real and imaginary parts within 2^18, and the
+diagonal is real and non-negative. The ten entries of a subband are formed in
+the order (0,0), (1,0), (2,0), (3,0), (1,1), (2,1), (3,1), (2,2), (3,2), (3,3).
+Entries that involve an unused user, and every entry of an invalid candidate,
+are zero.
+
+4.2 Normalization
+-----------------
+
+Each used user k gets its own power-of-two scale, chosen from its own diagonal
+d_k = G_kk. The zero-forcing loss does not change under such a scaling of row
+and column k, so every user is factored at full precision whatever the level
+of its stored vector. If d_k is zero the matrix is singular. Otherwise, with
+n_k the position of the leading one of d_k (0 to 18),
+
+    e_k = floor( (16 - n_k) / 2 )                         (-1 to 8)
+
+    a_kk = d_k * 4^e_k       (a right shift by 2 when e_k = -1)
+
+    a_ij = G_ij * 2^(e_i + e_j)   for used i > j, on Re and Im alike
+           (a right shift when e_i + e_j < 0)
+
+so that 2^15 <= a_kk < 2^17. The value 2^15 stands for 1. For an unused user
+k, a_kk = 2^15 and every a_kj is zero, so the unused rows are the identity at
+the block's scale and never reach the singular limit. The entry a_ij for
+i < j is conj(a_ji).
+
+4.3 Elimination step
+--------------------
+
+The solver is built from one step, ELIM(p, R), which eliminates pivot p from
+the remaining index set R and updates the entries a_ij with i >= j in R.
+
+1. The pivot v = a_pp must be above the minimum P_MIN = 32. Otherwise the
+   matrix is singular.
+2. With n the position of the leading one of v, z = floor( (16 - n) / 2 ) and
+   m = v * 4^z, so that 2^15 <= m < 2^17.
+3. y = INVSQRT(m) (section 4.5), which stands for 2^17 / sqrt(m / 2^15).
+4. For each i in R, u_i = SAT18( (a_ip * y) >> (17 - z) ), on Re and Im
+   alike, where a_ip is the entry of row i and column p.
+5. For each i in R, a_ii = SAT18( a_ii - ((Re u_i^2 + Im u_i^2) >> 15) ).
+6. For each pair i > j in R,
+
+       Re a_ij = SAT18( Re a_ij - ((Re u_i Re u_j + Im u_i Im u_j) >> 15) )
+       Im a_ij = SAT18( Im a_ij - ((Im u_i Re u_j - Re u_i Im u_j) >> 15) )
+
+Each sum of two products is formed exactly before the shift. The step computes
+the Schur complement a_ij - a_ip a_pj / a_pp, in which every entry stays
+within the range of the original matrix.
+
+4.4 Solver
+----------
+
+The zero-forcing loss of user k is a_kk / S_k, where S_k is the Schur
+complement of k after every other user is eliminated. The solver finds the
+four values S_k in two paths of four steps each, both starting from the
+normalized matrix A:
+
+=====  ================================  =================================================
+Path   Steps                             Result
+=====  ================================  =================================================
+X      ELIM(0,{1,2,3}), ELIM(1,{2,3})    gives B on {2,3}; S_3 = a_33 of ELIM(2,{3}) on B,
+                                         S_2 = a_22 of ELIM(3,{2}) on B
+Y      ELIM(3,{0,1,2}), ELIM(2,{0,1})    gives C on {0,1}; S_0 = a_00 of ELIM(1,{0}) on C,
+                                         S_1 = a_11 of ELIM(0,{1}) on C
+=====  ================================  =================================================
+
+The matrix is singular when a used user's diagonal d_k is zero, when a pivot
+of any of the eight steps is at or below P_MIN, or when a used user's S_k is
+at or below P_MIN. A singular matrix on any subband marks the whole candidate
+singular: every used user is unservable, the result has the singular bit set,
+and the candidate never becomes the best group. Marking only the user at the
+failing pivot would give the other users of an inseparable pair a false loss,
+and would depend on the order of the users in the candidate.
+
+The loss of a used user k in 0.25 dB steps is
+
+    D_k = LOG2(a_kk) - LOG2(S_k)
+
+    L_k = (D_k * 12330) >> 20
+
+where 12330 is 40 log10(2) * 2^10 rounded. Because a pivot stays above P_MIN,
+L_k is at most about 36 dB. The loss of an unused user is 0.
+
+4.5 Tables
+----------
+
+INVSQRT(m), for 2^15 <= m < 2^17, takes a first value from a table and one
+Newton step:
+
+    y0 = ISQ[ (m >> 11) - 16 ]
+    t  = (y0 * y0) >> 17
+    q  = (m * t) >> 15
+    y  = min( (y0 * (3 * 2^17 - q)) >> 18, 2^17 )
+
+ISQ[i] = round( 2^19 / sqrt(i + 16.5) ) for i = 0 to 47. Its values, in rows
+of eight, are given in the following table.
+
+========  ======  ======  ======  ======  ======  ======  ======  ======
+i         +0      +1      +2      +3      +4      +5      +6      +7
+========  ======  ======  ======  ======  ======  ======  ======  ======
+0         129071  125329  121894  118728  115796  113071  110530  108152
+8         105922  103824  101847  99978   98208   96529   94934   93415
+16        91966   90583   89261   87995   86781   85616   84497   83420
+24        82384   81385   80422   79492   78594   77726   76885   76072
+32        75283   74519   73778   73058   72359   71679   71019   70376
+40        69750   69141   68548   67969   67405   66855   66318   65794
+========  ======  ======  ======  ======  ======  ======  ======  ======
+
+LOG2(x), for 1 <= x < 2^18 with n the position of its leading one, is
+
+    LOG2(x) = 1024 n + LT[ ((x << (17 - n)) >> 11) & 63 ]
+
+with LT[i] = round( 1024 log2(1 + i/64) ). Its values are given in the
+following table.
+
+========  ====  ====  ====  ====  ====  ====  ====  ====
+i         +0    +1    +2    +3    +4    +5    +6    +7
+========  ====  ====  ====  ====  ====  ====  ====  ====
+0         0     23    45    68    90    111   132   153
+8         174   194   214   234   254   273   292   311
+16        330   348   366   384   402   419   436   454
+24        470   487   504   520   536   552   568   584
+32        599   614   629   644   659   674   689   703
+40        717   731   745   759   773   787   800   813
+48        827   840   853   866   879   891   904   916
+56        929   941   953   965   977   989   1001  1012
+========  ====  ====  ====  ====  ====  ====  ====  ====
+
+4.6 SINR, mean and MCS
+----------------------
+
+For each used user k of a candidate that is neither invalid nor singular:
+
+1. SINR(k, s) = SNR(k, s) - L_k(s), in 0.25 dB steps, signed.
+2. M_k = ( sum over s = 0..15 of SINR(k, s) ) >> 4.
+3. E_k = M_k - backoff_k.
+4. The user is servable when E_k >= T0. Its MCS is the highest m in 0..13
+   with E_k >= Tm.
+5. If cap_k <= 13, the MCS is min(MCS, cap_k).
+
+The thresholds are those of the active set when the candidate reaches the
+mapper's threshold stage (section 5.3).
+
+4.7 Rate table
+--------------
+
+The data bits per OFDM symbol of one spatial stream on the whole 320 MHz
+channel are those of the EHT-MCS tables for a 4x996-tone resource unit in
+IEEE Std 802.11be, section 36.5. The block stores them as symbols per byte,
+SPB[m] = round( 2^23 / NDBPS[m] ), given in the following table.
+
+=====  ============  ======  ======
+MCS    Modulation    NDBPS   SPB
+=====  ============  ======  ======
+0      BPSK 1/2      1960    4280
+1      QPSK 1/2      3920    2140
+2      QPSK 3/4      5880    1427
+3      16-QAM 1/2    7840    1070
+4      16-QAM 3/4    11760   713
+5      64-QAM 2/3    15680   535
+6      64-QAM 3/4    17640   476
+7      64-QAM 5/6    19600   428
+8      256-QAM 3/4   23520   357
+9      256-QAM 5/6   26133   321
+10     1024-QAM 3/4  29400   285
+11     1024-QAM 5/6  32666   257
+12     4096-QAM 3/4  35280   238
+13     4096-QAM 5/6  39200   214
+=====  ============  ======  ======
+
+4.8 Airtime and score
+---------------------
+
+For each servable user k,
+
+    sym_k = ( bytes_k * SPB[MCS_k] + 2^20 - 1 ) >> 20
+
+and sym_k is 0 for every other user. The group airtime is the largest sym_k.
+The served bytes are the sum of bytes_k over the servable users. The score is
+
+    score = min( floor( served * 64 / airtime ), 2^24 - 1 )
+
+and 0 when the airtime is 0. The score is the group's queued data in units of
+1/64 byte per OFDM symbol.
+
+5. Operation
+============
+
+5.1 Candidate flow
+------------------
+
+The candidate port writes candidates into a 256-entry queue. The sequencer
+takes the next candidate from the queue while the current one is in the Gram
+engine, reads its users' entries from the user table, and checks its size
+code, duplicates and enables. A candidate starts only when the result buffer
+has room for its result word and one best-group word. A full result buffer
+therefore stops the engine, which restarts when the scheduler drains a word,
+and never deadlocks it.
+
+Every candidate, of any size and valid or not, occupies the Gram engine for
+exactly 160 cycles: sixteen subbands of ten entries, one entry per cycle. The
+next candidate's first vector reads overlap the last subband of the previous
+one, so back-to-back candidates leave no bubble.
+
+5.2 Memories
+------------
+
+The 20 macros are listed in the following table. All are single-port with
+registered read data, so a read takes one cycle of latency, and every read
+word that is used later is captured in a register.
+
+===============  ===============  =====  ============================================  ================
+Memory           Macro            Count  Organisation                                  Written by
+===============  ===============  =====  ============================================  ================
+Candidate queue  fakeram7_256x34  1      256 candidates, circular                      candidate port
+Channel banks    fakeram_256x64   16     8 banks of 2 macros, 128 bits x 256           channel port
+SNR              fakeram_256x64   1      word {user, subband[3]}, byte subband[2:0]    channel port
+User table       fakeram7_128x64  1      one entry per user                            register port
+Result buffer    fakeram_256x64   1      256 words, circular                           tracker
+===============  ===============  =====  ============================================  ================
+
+Bank b holds subbands b and b+8 at address {subband[3], user}. During one
+subband only one bank is read, so channel writes to the other seven banks
+always proceed. The macros power up with unknown contents and have no reset,
+so each user has an enable bit in a flip-flop, cleared by rst_core_n and set
+over the register port after the user's vectors, SNR words and user table entry
+are written. The simulation views shipped with the kit OR each write into the
+old word and drive unknown read data while the enable is low, and the 128x64
+view is empty, so the project uses its own models of the three macro types.
+
+5.3 Threshold commit
+--------------------
+
+Thresholds are written to a shadow set. A commit write copies the whole shadow
+set into the active set in one cycle, at a boundary between candidates at the
+mapper's threshold stage, and the register port acknowledges the commit only
+after the copy. Writes to the shadow set after that acknowledge can therefore
+never reach the active set before the next commit. A candidate that reaches the
+threshold stage after the copy uses the new set, and one that reached it
+before uses the old set, so no candidate sees a mix of the two.
+
+5.4 Batches and the tracker
+---------------------------
+
+The tracker takes the candidates' results in order. The first result of a
+batch starts a new comparison, so a batch's best never depends on when the
+next batch starts in the engine. After the result of a candidate with the last
+flag, the tracker writes the best-group word. A batch whose candidates are all
+invalid or singular gives a best-group word with the none bit set.
+
+6. Pipeline and cycle budget
+============================
+
+The latency from the acceptance of a four-user candidate to its result word on
+the result port, with the block idle and the result port ready, is budgeted in
+the following table against the requirement of 256 cycles.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+Queue write and read, user table reads, checks, first vector read  14
+Gram entries, 16 subbands of 10                                    160
+Gram pipeline (operand register, two multiplier stages, sum)       4
+Solver on the last subband                                         40
+Mapper (SNR, SINR, mean, backoff, thresholds, cap)                 8
+Airtime and score                                                  16
+Tracker and result buffer                                          5
+Total                                                              247
+=================================================================  ======
+
+A 64-candidate batch of four-user groups then ends after about
+63 x 160 + 247 = 10,327 cycles (9.74 us), against the 10 us window.
+
+7. Units
+========
+
+The RTL units are listed in the following table. Wrappers hold every macro,
+clock gate and synchronizer: ``sram_256x64``, ``sram_256x34``, ``sram_128x64``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+=============  ==========================================================================
+Unit           Function
+=============  ==========================================================================
+chan_store     channel banks, write path registered once per macro row, 8-way bank mux,
+               staging register
+gram_engine    four vector registers, duplicated operand registers, GRAM_LANES complex
+               8x8 multipliers, sum of eight products
+ginv_solver    normalization, the eight elimination steps, INVSQRT and LOG2, loss per user
+rate_mapper    SNR fetch, SINR, mean over subbands, backoff, thresholds, cap
+airtime_score  airtime per user, group airtime, score, result word
+best_tracker   score compare and replace in one cycle, best-group word at batch end
+group_seq      candidate queue, user table prefetch, checks, subband and entry schedule
+result_buf     result buffer and the result port
+reg_if         register port handshake into clk_core, thresholds, enables, user table
+chw_if         channel write port, input register, target decode
+txb_pipe       two clock-gated stages of the transmit bus on clk_tx
+=============  ==========================================================================
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The core is sized from the standard-cell area and the macro area at 50%
+utilization, with the east-west side 1.5 times the north-south side. The die
+equals the core, so the bank rows sit flush with the die edge. The derivation
+is given in the following table. The cell area is the plan's estimate after
+scan until RTL freeze, when it is replaced by the placed area.
+
+=======================================  ===============  ==============================================
+Item                                     Value            Derivation
+=======================================  ===============  ==============================================
+Macro area                               13,376.5 um2     18 x 16.72 x 42.0 + 8.93 x 42.0 + 16.72 x 21.6
+Standard-cell area after scan            6,300 um2        estimate (setting CELL_AREA_UM2)
+Core area at 50%                         39,353 um2       (6,300 + 13,376.5) / 0.50
+Height                                   162.00 um        sqrt(39,353 / 1.5), to a multiple of 2.16 um
+Width (base)                             243.00 um        1.5 x 162.00, a multiple of the 0.054 um site
+Width (reduced)                          233.28 um        243.00 x 0.96
+=======================================  ===============  ==============================================
+
+8.2 Macro rows
+--------------
+
+The eight channel banks stand in two rows of four along the north and south
+edges, banks 0 to 3 in the north row and 4 to 7 in the south row, west to east,
+so that bank b lies above bank b+4. Each bank is a facing pair: the west macro
+is mirrored (MY) so that the pins of both macros, which lie on one edge on M4,
+face a shared 10 um pin channel. Pairs stand 2 um apart back to back. The
+candidate queue and the user table close the north row at its west end, and
+the result buffer and the SNR memory close the south row, each end pair with
+its own channel. The row lengths are given in the following table.
+
+=========================  ==========  ===================================================
+Item                       Length      Derivation
+=========================  ==========  ===================================================
+Bank pair                  43.44 um    16.72 + 10 + 16.72
+Four bank pairs            179.76 um   4 x 43.44 + 3 x 2
+East end of the banks      228.42 um   243.00 x 0.94, so 14.58 um (6%) stay clear
+North row                  217.41 um   179.76 + 2 + (8.93 + 10 + 16.72)
+South row                  225.20 um   179.76 + 2 + 43.44
+=========================  ==========  ===================================================
+
+The south row fits because the base core is at least 240 um wide, so the SNR
+memory stays in the row. The choice is made once from the base outline, and
+the reduced outline, whose banks end 4.86 um inside its east edge, moves no
+macro. Rows enter a pin channel only within 30 um of its mouth, which the tap
+distance allows, and the hold buffers of the SRAM inputs are placed there.
+
+8.3 Central band
+----------------
+
+The band between the rows is 78 um high. Logic follows the data flow from east
+to west: the channel write interface at the east edge, the bank mux and Gram
+engine in the middle of the bank span, and the solver, mapper, airtime and
+tracker towards the west, where the scheduler ports, the result buffer and the
+register interface meet. The transmit bus stages form a register row at the
+top of the band and one at the bottom.
+
+8.4 Pins
+--------
+
+Pins are grouped by interface as given in the following table. North, south
+and west pins are placed at absolute coordinates taken from the base outline,
+so the reduced outline keeps them in place, and east pins keep their order and
+layers on the moved edge.
+
+=====  ====  ===============================================  ===========================  ========
+Edge   Pins  Interfaces                                       Span                         Layers
+=====  ====  ===============================================  ===========================  ========
+West   122   candidates (north end), clk_core, rst_core_n,    y 44.0 to 118.0 um           M4, M6
+             scan, results (south end)
+East   142   channel write                                    y 44.0 to 118.0 um           M4, M6
+North  289   transmit bus in                                  x 60.75 to 206.55 um         M5, M7
+North  83    register port, clk_reg, rst_reg_n, clk_tx,       x 11.85 to 58.75 um          M5, M7
+             rst_tx_n
+South  289   transmit bus out, at the x of its input bit      x 60.75 to 206.55 um         M5, M7
+=====  ====  ===============================================  ===========================  ========
+
+The transmit bus spans 25% to 85% of the base width, and no pin lies on the
+eastern tenth of the north and south edges (east of 218.7 um).
+
+9. Power grid and clocking
+==========================
+
+9.1 Power grid
+--------------
+
+The grid has the layers given in the following table. The M5 and M6 straps run
+over the whole core, macros included, so that they reach the macros' M4 rails,
+and the M7 straps are the block's supply pins. The M7 straps take about 2.1 um
+of every 21.6 um, which leaves more than 85% of the M7 tracks over the bus span
+for the 289 bus bits.
+
+======  ==========  ========  ========  ====================================
+Layer   Width (um)  Pitch     Offset    Use
+======  ==========  ========  ========  ====================================
+M1, M2  0.018       0.54      0         rails
+M5      0.12        5.4       0.300     straps, vias to the SRAM rails
+M6      0.288       5.4       0.513     straps
+M7      0.544       21.6      5.4       straps and supply pins
+======  ==========  ========  ========  ====================================
+
+Static IR drop must stay within 3% of the supply on each rail, with each SRAM
+taken at 1.5 mW. Signals are routed on M1 to M7.
+
+9.2 Clock trees
+---------------
+
+The clk_core tree starts at a trunk buffer in the middle of the central band.
+The SRAM inputs need 50 ps of hold in their only (typical) view, so the SRAM
+clock pins are disconnected before the tree is built and driven after it from
+a buffer at each channel mouth, fed from a higher branch, so that the macros
+are clocked about 40 ps before the registers that drive them. The read paths
+have the slack to pay for this. The clk_tx tree has one branch for each stage
+row. Registers at ports must lie within 5% of the period or 30 ps of their
+clock's mean arrival.
+
+10. Scan
+========
+
+There are eight chains, stitched by location after global placement, as given
+in the following table. No chain mixes clocks, so no lockup latch is needed.
+The reset synchronizer flip-flops are not scanned, and no chain ends on a
+synchronizer's first stage. Every ASAP7 scan flip-flop has only an inverted
+output, so each stage inverts the shifted data.
+
+=====  ========  ==================================================
+Chain  Clock     Flip-flops
+=====  ========  ==================================================
+0-4    clk_core  the core flip-flops in five horizontal strips of
+                 equal count, each chain east along the lower half
+                 of its strip and back west along the upper half
+5      clk_tx    first transmit stage
+6      clk_tx    second transmit stage
+7      clk_reg   register-port flip-flops of clk_reg
+=====  ========  ==================================================
+
+The scan ports stand in the RTL, with scan_out tied low until stitching.
+scan_en drives the clock gates' test enables and gets a buffer tree.
+
+11. Outline change
+==================
+
+After the base block closes, the east edge moves in by 4% of the width, to
+233.28 um. The reduced flow starts from the base's stitched netlist, which stays
+frozen, and swaps and stitches nothing. North, south and west pins keep their
+coordinates, east pins keep their order and layers, and cells and macros may
+move. The same scripts build both outlines, with the east edge as a setting.
+
+12. Verification
+================
+
+The reference model and the self-checking testbench are written from this
+specification by a different author than the RTL. The bench runs, their
+checks and the review findings they cover are listed in the review table of
+the design review document. The block is flat, so the flat timing across a
+hierarchy that the requirements ask for does not apply.
