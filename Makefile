@@ -1,0 +1,146 @@
+# ==============================================================
+# Makefile   Opah-GRP synthesis, floorplan and placement
+# ==============================================================
+# A stage runs again when the content of its inputs changes: each
+# stage keeps a stamp of their sha256 sums and its settings, and
+# the stamp file is rewritten only when that text differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+include flow/settings.mk
+
+BUILD   ?= build
+SYNTH_DIR     = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR     = $(BUILD)/place
+EARLY_DIR     = $(BUILD)/signoff_early
+
+# Sources: the design description's list, else every file in rtl/
+RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
+FUNC_SDC   = constraints/opah_grp_func.sdc
+SHIFT_SDC  = constraints/opah_grp_shift.sdc
+SDC_FILES  = $(FUNC_SDC) $(SHIFT_SDC) constraints/opah_grp_crossings.sdc
+
+MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LEF_FILES  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+export DESIGN_TOP PLATFORM_DIR THREADS SYNTH_FLAVORS SYNTH_EFFORT SYNTH_DONT_USE
+export CELL_AREA_UM2 CORE_UTIL_PCT CORE_ASPECT EAST_CUT_PCT EAST_CLEAR_PCT PIN_CHANNEL_UM PAIR_GAP_UM
+export SNR_IN_ROW_MIN_UM MACRO_HALO_UM CHANNEL_ROWS_UM TAP_DISTANCE_UM
+export PDN_M5_PITCH_UM PDN_M6_PITCH_UM PDN_M7_WIDTH_UM PDN_M7_PITCH_UM PDN_M7_OFFSET_UM
+export PLACE_DENSITY TXB_STRIP_UM SCAN_CHAINS MAX_FANOUT SETUP_MARGIN_PS SIGNAL_LAYERS CLOCK_LAYERS
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR FUNC_SDC MACRO_LIBS
+export RTL_FILES
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export SYNTH_THREADS = $(THREADS)
+export SYNTH_SDC = $(FUNC_SDC)
+export SIGNOFF_SDC_DIR = /opt/signoff
+export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# stamp FILES, WORDS: sums of the files and the words, one a line
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt \
+        cts route gds signoff clean FORCE
+
+all: place early image check
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+synth: $(NETLIST) slvt
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_FLAVORS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/results.rpt
+
+slvt: $(NETLIST)
+	python3 scripts/slvt_share.py $(NETLIST) $(SLVT_LIMIT_PCT)
+
+synth_units: $(SYNTH_DIR)/inputs.sha256
+	SYNTH_BY_UNIT=1 $(SYNTH_CMD) > $(SYNTH_DIR)/units.log 2>&1
+	python3 scripts/unit_cells.py $(SYNTH_DIR)/units_cell_usage.rpt $(DESIGN_TOP) | tee $(SYNTH_DIR)/units.txt
+
+synth_ref: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_REF_CMD) > $(SYNTH_DIR)/reference.log 2>&1
+
+# --------------------------------------------------------------
+# Floorplan: outline, macros, taps, grid, pins, scan flops
+# --------------------------------------------------------------
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
+FLOORPLAN_SCRIPTS = $(addprefix flow/,libs.tcl floorplan.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl checks.tcl)
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(CELL_AREA_UM2) $(CORE_UTIL_PCT) $(CORE_ASPECT) \
+	  $(EAST_CUT_PCT) $(EAST_CLEAR_PCT) $(PIN_CHANNEL_UM) $(PAIR_GAP_UM) $(SNR_IN_ROW_MIN_UM) $(MACRO_HALO_UM) \
+	  $(CHANNEL_ROWS_UM) $(TAP_DISTANCE_UM) $(PDN_M5_PITCH_UM) $(PDN_M6_PITCH_UM) $(PDN_M7_WIDTH_UM) \
+	  $(PDN_M7_PITCH_UM) $(PDN_M7_OFFSET_UM))
+
+$(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_DIR)/inputs.sha256
+	$(LAYOUT_CMD) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(FLOORPLAN_DIR)/floorplan.log | tail -20; exit 1; }
+	@cat $(FLOORPLAN_DIR)/floorplan.txt
+
+# --------------------------------------------------------------
+# Placement: global, scan stitch, repair, detailed
+# --------------------------------------------------------------
+PLACE_DEF = $(PLACE_DIR)/$(DESIGN_TOP).def
+PLACE_SCRIPTS = $(addprefix flow/,libs.tcl place.tcl guides.tcl scan_stitch.tcl checks.tcl report.tcl)
+
+place: $(PLACE_DEF)
+
+$(PLACE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) constraints/opah_grp_crossings.sdc $(PLACE_SCRIPTS),\
+	  $(PLACE_DENSITY) $(TXB_STRIP_UM) $(SCAN_CHAINS) $(MAX_FANOUT) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(PLACE_DEF): $(FLOORPLAN_DB) $(PLACE_DIR)/inputs.sha256
+	$(LAYOUT_CMD) $(PLACE_DIR)/place.log flow/place.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(PLACE_DIR)/place.log | tail -20; exit 1; }
+	@if grep -E "$(SDC_FAULTS)" $(PLACE_DIR)/place.log; then echo "place: a constraint matched nothing"; exit 1; fi
+	@cat $(PLACE_DIR)/place.txt
+	python3 scripts/slvt_share.py $(PLACE_DIR)/$(DESIGN_TOP).v $(SLVT_LIMIT_PCT)
+
+# --------------------------------------------------------------
+# Checks, early sign-off and picture
+# --------------------------------------------------------------
+check: $(PLACE_DEF)
+	$(LAYOUT_CMD) $(PLACE_DIR)/check.log scripts/check_floorplan.tcl
+
+# The bad case must fail the check; this target fails if it passes.
+check_bad: $(PLACE_DEF)
+	@if CHECK_SETTINGS=tests/cases/bad_floorplan_settings.mk $(LAYOUT_CMD) $(PLACE_DIR)/check_bad.log \
+	    scripts/check_floorplan.tcl; then echo "check_bad: the bad case passed"; exit 1; \
+	  else echo "check_bad: the bad case failed as it must"; fi
+
+early: $(PLACE_DEF)
+	$(EARLY_CMD) $(PLACE_DEF) --out $(EARLY_DIR)
+
+image: $(PLACE_DEF)
+	IMAGE_DEF=$(PLACE_DEF) IMAGE_PNG=$(PLACE_DIR)/placed.png IMAGE_RESOLUTION=0.25 \
+	  $(VIEW_CMD) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
+	mkdir -p doc/images
+	cp $(PLACE_DIR)/placed.png doc/images/placed.png
+
+# --------------------------------------------------------------
+# Later stages
+# --------------------------------------------------------------
+cts route gds signoff:
+	@echo "$@: this stage is not written yet"; exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EARLY_DIR)
+
+FORCE:
