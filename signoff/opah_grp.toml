@@ -1,0 +1,85 @@
+# ==============================================================
+# opah_grp.toml   Sign-off configuration of the base block
+# ==============================================================
+
+include = "signoff/opah_grp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/opah_grp.v"
+def   = "build/final/opah_grp.def"
+gds   = "build/final/opah_grp.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opah_grp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opah_grp_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# --------------------------------------------------------------
+# Scan, added in the layout flow
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flip-flops and stitched into eight chains after placement"
+
+# --------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.req_in"]
+reason = "four-phase request, registered in clk_reg, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.done"]
+reason = "access done level from clk_core back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.we_in", "u_reg.addr_in", "u_reg.wdata_in"]
+reason = "held from the rise of req_in until after its fall; captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.read_data"]
+reason = "held stable in clk_core while done is high; captured after the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift; the resets are held inactive while shifting"
