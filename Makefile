@@ -144,3 +144,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EARLY_DIR)
 
 FORCE:
+
+# Bench, equivalence, scan and reset checks, CI
+include verify.mk

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ==============================================================
+# sim_cells.sh   Cell models for netlist simulation, from Liberty
+# ==============================================================
+# Usage: sim_cells.sh OUT_DIR
+# Writes OUT_DIR/cells.v with a functional model of every ASAP7
+# cell of the three flavours in use, read from the slow Liberty.
+# Clock gates have no function in Liberty; tb/models has one.
+set -euo pipefail
+
+out=${1:?usage: sim_cells.sh OUT_DIR}
+lib_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
+mkdir -p "$out/lib"
+
+libs=()
+for lib in "$lib_dir"/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*; do
+    name=$(basename "$lib" .gz)
+    case $lib in
+        *.gz) gzip -dc "$lib" > "$out/lib/$name" ;;
+        *)    cp "$lib" "$out/lib/$name" ;;
+    esac
+    libs+=("$out/lib/$name")
+done
+
+yosys -q -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $out/cells.v"
+# Physical-only cells have no Liberty entry
+for cell in TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL; do
+    printf 'module %s;\nendmodule\n' "$cell" >> "$out/cells.v"
+done
+
+count=$(grep -c '^module' "$out/cells.v")
+if [ "$count" -lt 500 ]; then
+    echo "sim_cells: only $count cell models written" >&2
+    exit 1
+fi
+echo "sim_cells: $count cell models in $out/cells.v"

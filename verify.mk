@@ -1,0 +1,85 @@
+# ==============================================================
+# verify.mk   Bench, equivalence, scan and reset checks, CI
+# ==============================================================
+
+include tools/verify.mk
+
+SIM_DIR    = $(BUILD)/sim
+SCAN_DIR   = $(BUILD)/scan
+EQUIV_DIR  = $(BUILD)/equiv
+MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_128x64.sv \
+               tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: bench mutants coverage equiv scan_shift scan_shift_bad reset_sim reset_sim_bad ci
+
+# --------------------------------------------------------------
+# RTL bench through the sign-off command
+# --------------------------------------------------------------
+bench:
+	$(SIGNOFF_CMD) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	$(SIGNOFF_CMD) --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+
+coverage:
+	$(SIGNOFF_CMD) --only lock,design,bench,coverage --out $(BUILD)/signoff_coverage
+
+# --------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# --------------------------------------------------------------
+equiv: $(PLACE_DEF)
+	$(EQUIV_CMD) $(PLACE_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/stages $(EQUIV_DIR)
+
+# --------------------------------------------------------------
+# Netlist simulations: scan shift and four-state reset
+# --------------------------------------------------------------
+SIM_NETLIST ?= $(PLACE_DIR)/$(DESIGN_TOP).v
+SIM_CHAINS  ?= $(PLACE_DIR)/chains.txt
+
+$(SIM_DIR)/cells.v: scripts/sim_cells.sh
+	bash scripts/sim_cells.sh $(SIM_DIR)
+
+$(SCAN_DIR)/scan_shift_tb.sv: $(SIM_CHAINS) scripts/scan_shift_tb.py
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift_tb.py $(SIM_CHAINS) $@
+
+scan_shift: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
+	$(NETLIST_SIM) --top scan_shift_tb $< $(SIM_NETLIST) $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	  > $(SCAN_DIR)/scan_shift.log 2>&1 || { tail -12 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	@grep -E "chain lengths|SCAN PASS" $(SCAN_DIR)/scan_shift.log
+
+# A chain with one scan input tied low must fail the shift check.
+scan_shift_bad: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
+	python3 scripts/break_chain.py $(SIM_CHAINS) $(SIM_NETLIST) $(SCAN_DIR)/broken.v 2 100
+	@if $(NETLIST_SIM) --top scan_shift_tb $< $(SCAN_DIR)/broken.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	    > $(SCAN_DIR)/scan_shift_bad.log 2>&1; then echo "scan_shift_bad: the broken chain passed"; exit 1; \
+	  else grep "SCAN FAIL" $(SCAN_DIR)/scan_shift_bad.log; echo "scan_shift_bad: failed as it must"; fi
+
+reset_sim: $(SIM_DIR)/cells.v
+	mkdir -p $(SCAN_DIR)
+	$(NETLIST_SIM) --top gate_reset_tb tb/gate_reset_tb.sv $(SIM_NETLIST) $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	  > $(SCAN_DIR)/reset_sim.log 2>&1 || { tail -12 $(SCAN_DIR)/reset_sim.log; exit 1; }
+	@grep "RESET PASS" $(SCAN_DIR)/reset_sim.log
+
+# A netlist whose reg_ack floats must fail the reset check.
+reset_sim_bad: $(SIM_DIR)/cells.v
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/cut_output.py $(SIM_NETLIST) $(SCAN_DIR)/cut.v reg_ack
+	@if $(NETLIST_SIM) --top gate_reset_tb tb/gate_reset_tb.sv $(SCAN_DIR)/cut.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	    > $(SCAN_DIR)/reset_sim_bad.log 2>&1; then echo "reset_sim_bad: the floating output passed"; exit 1; \
+	  else grep "RESET FAIL" $(SCAN_DIR)/reset_sim_bad.log; echo "reset_sim_bad: failed as it must"; fi
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+CI_STEPS = mutants place equiv early check check_bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
