@@ -2,15 +2,17 @@
 # ==============================================================
 # eqcheck.sh   Equivalence of a flow netlist with the RTL
 # ==============================================================
-# Usage: tools/eqcheck.sh NETLIST WORK_DIR
+# Usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR
+# STAGES_DIR is the synthesis stage folder, read as hints.
 # Writes the RTL reference, takes scan_out off it and off a copy of
 # the netlist, and proves the two equal with scan_en held at 0.
 # eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real WORK_DIR with its inputs in WORK_DIR/in.
 set -euo pipefail
 
-netlist=${1:?usage: eqcheck.sh NETLIST WORK_DIR}
-work=${2:?usage: eqcheck.sh NETLIST WORK_DIR}
+netlist=${1:?usage: eqcheck.sh NETLIST STAGES_DIR WORK_DIR}
+stages=${2:?usage: eqcheck.sh NETLIST STAGES_DIR WORK_DIR}
+work=${3:?usage: eqcheck.sh NETLIST STAGES_DIR WORK_DIR}
 root=$(pwd)
 mkdir -p "$work/in"
 work=$(realpath "$work")
@@ -18,7 +20,7 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 read -r -a rtl < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 macro_libs=()
-lib_args=()
+lib_args=(--lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
 for macro in fakeram_256x64 fakeram7_256x34 fakeram7_128x64; do
     macro_libs+=("$lib_dir/$macro.lib")
     lib_args+=(--lib "$lib_dir/$macro.lib")
@@ -38,10 +40,14 @@ gatesyn ref --top opah_grp -o "$work/in/ref.v" --findings "$work/in/ref_findings
 # Tap cells have no pins and no Liberty entry
 grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* [^ ]* ();$' "$netlist" > "$work/in/net_cells.v"
 python3 scripts/drop_port.py "$work/in/net_cells.v" "$work/in/net.v" scan_out > /dev/null
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
 
 lib_list=$(printf "'%s', " "${cell_libs[@]}" "${macro_libs[@]}")
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'opah_grp'
 verilog_design2_top: 'opah_grp'
 liberty_files: [${lib_list%, }]
@@ -51,6 +57,7 @@ coarse_cells: true
 clock: [clk_core, clk_tx, clk_reg]
 constants: {scan_en: 0}
 control_rule: off
+hints: ['in/stages']
 threads: ${EQ_THREADS:-8}
 budget_wall_s: ${EQ_WALL_S:-1800}
 report_json: report.json
