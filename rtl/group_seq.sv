@@ -74,7 +74,7 @@ module group_seq (
   logic              mem_write;
   logic [8:0]        mem_count;
   logic [8:0]        mem_count_next;
-  logic [8:0]        queued_next;
+  logic              full_next;
   logic [7:0]        wr_ptr;
   logic [7:0]        rd_ptr;
   logic              queue_read;
@@ -127,9 +127,9 @@ module group_seq (
   // Input register
   // ------------------------------------------------------------
 
-  assign accept   = cand_valid & cand_ready;
-  assign in_drain = in_valid & !queue_read;
-  assign bypass   = in_drain & (mem_count == 9'd0) & !pf_valid & !queue_data_valid;
+  assign accept    = cand_valid & cand_ready;
+  assign in_drain  = in_valid & !queue_read;
+  assign bypass    = in_drain & (mem_count == 9'd0) & !pf_valid & !queue_data_valid;
   assign mem_write = in_drain & !bypass;
 
   assign in_valid_next = accept | (in_valid & !in_drain);
@@ -142,8 +142,9 @@ module group_seq (
     end
   end
 
+  // Loaded whenever ready, because the register is then empty or drains this cycle
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (cand_ready) begin
       in_word <= cand_data;
     end
   end
@@ -159,8 +160,10 @@ module group_seq (
   assign queue_wdata = in_word;
 
   assign mem_count_next  = mem_count + {8'd0, mem_write} - {8'd0, queue_read};
-  assign queued_next     = queued + {8'd0, accept} - {8'd0, bypass | queue_read};
   assign queue_read_next = !queue_read & !pf_valid_next & (mem_count_next != 9'd0);
+
+  // The port valid arrives late, so it only selects between the two full tests
+  assign full_next = in_valid_next ? (mem_count_next == 9'd255) : mem_count_next[8];
 
   // Ready comes out of reset set, since the top holds the port low during reset
   always_ff @(posedge clk) begin
@@ -174,10 +177,10 @@ module group_seq (
       cand_ready       <= 1'b1;
     end else begin
       mem_count        <= mem_count_next;
-      queued           <= queued_next;
+      queued           <= mem_count + {8'd0, in_valid};
       queue_read       <= queue_read_next;
       queue_data_valid <= queue_read;
-      cand_ready       <= !queue_read_next & !queued_next[8];
+      cand_ready       <= !queue_read_next & !full_next;
       if (mem_write) begin
         wr_ptr <= wr_ptr + 8'd1;
       end
