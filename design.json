@@ -84,7 +84,8 @@
       "+test=reset_all",
       "+test=reset_hs",
       "+test=txb",
-      "+test=model"
+      "+test=model",
+      "+test=solver"
     ]
   },
   "spec": "doc/plan.rst",

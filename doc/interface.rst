@@ -152,6 +152,8 @@ mapper                                      stage. Candidates whose results arri
                                             one whole set (section 5.3 of the specification).
 Shadow threshold write while a commit is    Not possible: the commit is acknowledged only after the
 pending                                     copy, and the master makes one access at a time.
+Channel word still waiting when rst_core_n  The word is dropped and never written; the sender writes it
+asserts                                     again after the reset.
 Register access during rst_core_n           No acknowledge while the core is in reset. A request still
                                             high when the reset ends is then performed.
 Register access overlapping a reset         Performed once, twice or not at all; the master repeats it

@@ -411,7 +411,7 @@ module ginv_solver (
 
   // Only the pivots of the second and third steps can fall to the minimum.
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       slot_root[6]: pivot_low = $signed(xb11) <= PIVOT_MIN;
       slot_root[0]: pivot_low = $signed(yb22) <= PIVOT_MIN;
       slot_root[8]: pivot_low = $signed(xc22) <= PIVOT_MIN;

@@ -6,7 +6,7 @@ package grp_stimulus_pkg;
 
   import grp_model_pkg::*;
 
-  // One generator per stream keeps each stream the same whatever order processes run in
+  // Each stream has its own generator, so the draws of one never shift another
   class grp_stimulus;
 
     longint unsigned rng;

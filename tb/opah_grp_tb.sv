@@ -164,8 +164,6 @@ module opah_grp_tb;
   end
 
   longint core_cycle = 0;
-  longint tx_cycle   = 0;
-  longint reg_cycle  = 0;
 
   // ==========================================================
   // Reset synchronizer models
@@ -459,12 +457,12 @@ module opah_grp_tb;
   localparam int RES_STALL  = 1;
   localparam int RES_RANDOM = 2;
   localparam int RES_BURST  = 3;
+  localparam int RES_TOGGLE = 4;
 
   logic [33:0]  cand_fifo [$];
   logic [139:0] chw_fifo  [$];
   bit           cand_taken   = 1'b0;
   bit           chw_taken    = 1'b0;
-  bit           cand_pause   = 1'b0;
   int           cand_window  = 1000000;
   int           res_mode     = RES_READY;
   int           res_percent  = 50;
@@ -476,7 +474,7 @@ module opah_grp_tb;
   always @(negedge clk_core) begin
     if (!sch_cand_valid || cand_taken) begin
       cand_taken = 1'b0;
-      if (cand_fifo.size() > 0 && !cand_pause && items.size() < cand_window) begin
+      if (cand_fifo.size() > 0 && items.size() < cand_window) begin
         sch_cand_data  <= cand_fifo.pop_front();
         sch_cand_valid <= 1'b1;
       end
@@ -503,6 +501,7 @@ module opah_grp_tb;
       RES_READY:  sch_res_ready <= 1'b1;
       RES_STALL:  sch_res_ready <= 1'b0;
       RES_RANDOM: sch_res_ready <= junk.chance(res_percent);
+      RES_TOGGLE: sch_res_ready <= !sch_res_ready;
       default: begin
         if (burst_left == 0) begin
           burst_state = !burst_state;
@@ -523,12 +522,9 @@ module opah_grp_tb;
   // Core domain monitor
   // ==========================================================
 
-  longint core_resets       = 0;
   int     core_reset_edges  = 0;
   bit     core_after_reset  = 1'b1;
   int     reset_epoch       = 0;
-  realtime core_reset_time  = 0.0;
-  realtime core_release_time = 0.0;
   longint chw_low_cycles    = 0;
   longint cand_stall_cycles = 0;
   int     cand_low_run      = 0;
@@ -613,10 +609,8 @@ module opah_grp_tb;
 
   always @(negedge rst_core_n) begin
     core_reset_edges++;
-    core_resets++;
     reset_epoch++;
     core_after_reset = 1'b1;
-    core_reset_time  = $realtime;
     flush_scoreboard();
     shadow_model = THRESH_RESET;
     active_model = THRESH_RESET;
@@ -630,16 +624,13 @@ module opah_grp_tb;
       error("core outputs not low right after rst_core_n asserted");
   end
 
-  always @(posedge rst_core_n) begin
+  always @(posedge rst_core_n)
     core_reset_edges++;
-    core_release_time = $realtime;
-  end
 
   int      tx_reset_edges  = 0;
   bit      tx_after_reset  = 1'b1;
   int      reg_reset_edges = 0;
   bit      reg_after_reset = 1'b1;
-  realtime reg_reset_time  = 0.0;
 
   always @(negedge rst_tx_n) begin
     tx_reset_edges++;
@@ -656,7 +647,6 @@ module opah_grp_tb;
     reg_reset_edges++;
     reg_after_reset = 1'b1;
     reset_epoch++;
-    reg_reset_time = $realtime;
     #0.002;
     if (reg_ack !== 1'b0)
       error("reg_ack not low right after rst_reg_n asserted");
@@ -698,7 +688,6 @@ module opah_grp_tb;
   int           tx_snap_edges = 0;
 
   always @(posedge clk_tx) begin
-    tx_cycle++;
     if (!tx_live) begin
       tx_data_known = 1'b0;
       if (txb_out_valid !== 1'b0)
@@ -752,7 +741,6 @@ module opah_grp_tb;
   int          reg_snap_edges = 0;
 
   always @(posedge clk_reg) begin
-    reg_cycle++;
     if (!reg_live) begin
       if (reg_ack !== 1'b0)
         error("reg_ack not low in reset");
@@ -1295,6 +1283,15 @@ module opah_grp_tb;
                       accepted, done, words));
     note($sformatf("stalled: STATUS %h, %0d accepted, %0d finished", status, accepted, done));
 
+    // drain with several ready patterns
+    res_mode = RES_TOGGLE;
+    words    = results_seen;
+    while (results_seen < words + 60)
+      @(posedge clk_core);
+    res_mode    = RES_RANDOM;
+    res_percent = 25;
+    while (results_seen < words + 120)
+      @(posedge clk_core);
     res_mode    = RES_BURST;
     wait_drained(60000);
     res_mode    = RES_READY;
@@ -1372,7 +1369,11 @@ module opah_grp_tb;
     for (int u = 8; u < 12; u++)
       queue_vectors(u, 127, -1, 0, 0);
     for (int u = 12; u < 16; u++)
-      queue_vectors(u, 1, -1, 0, 0);
+      queue_vectors(u, 3, -1, 0, 0);
+    for (int s = 0; s < 16; s++) begin
+      queue_vector(12, s, 128'h1);
+      queue_vector(13, s, 128'h0200_0000);
+    end
     queue_vectors(16, 70, -1, 0, 0);
     queue_vectors(17, 70, -1, 0, 0);
     queue_vector(17, 5, chan_plan[16][5]);
@@ -1407,6 +1408,12 @@ module opah_grp_tb;
     cand_fifo.push_back({1'b1, 3'd4, 2'd1, 7'd99, 7'd6, 7'd1, 7'd4});
 
     // full scale and small amplitudes in two- and three-user groups
+    c = {1'b0, 3'd0, 2'd0, 7'd0, 7'd0, 7'd13, 7'd12};
+    w = predict(c);
+    if (w[61:60] != 2'b00)
+      error($sformatf("small orthogonal users give %s", show_result(w)));
+    cand_fifo.push_back(c);
+    cand_fifo.push_back({1'b0, 3'd1, 2'd1, 7'd0, 7'd14, 7'd13, 7'd12});
     for (int i = 0; i < 6; i++)
       cand_fifo.push_back(stim.make_cand(i % 2, 8, 11, 1'b0));
     for (int i = 0; i < 6; i++)
@@ -2046,6 +2053,86 @@ module opah_grp_tb;
   endtask
 
   // ==========================================================
+  // Run: solver exactness through the MCS
+  // ==========================================================
+
+  // Each user's SNR is set from the model's losses so that its mean sits exactly on a threshold
+  // and its sum sits on a multiple of 16 (or one below). A loss one step off on any subband then
+  // moves the MCS, which the result word alone would otherwise hide behind the mean.
+  task automatic run_solver();
+    logic [33:0] c;
+    logic [63:0] w;
+    logic [63:0] word [2];
+    detail_t d;
+    vectors_t vec;
+    bit [3:0] en;
+    thresholds_t ladder;
+    int n;
+    int extra;
+    int value;
+    int sent;
+    int target [4];
+    longint worst;
+
+    for (int u = 0; u < 32; u++) begin
+      if (u > 0 && stim.chance(45))
+        queue_vectors(u, 0, stim.rnd_range(0, u - 1), stim.rnd_range(-8, 8), stim.rnd_range(3, 40));
+      else
+        queue_vectors(u, stim.rnd_range(2, 127), -1, 0, 0);
+    end
+    chw_drain();
+    for (int u = 0; u < 32; u++)
+      user_write(u, {28'(stim.rnd()), 4'd15, 8'd0, 24'(stim.rnd_range(500, 80000))});
+    en_model[0] = '1;
+    write_enables();
+    foreach (ladder[m])
+      ladder[m] = 12'(93 + m);
+    write_shadow(ladder);
+    reg_write(12'h001, 32'h1);
+    res_mode = RES_READY;
+
+    sent = 0;
+    for (int trial = 0; sent < 150 && trial < 600; trial++) begin
+      c = stim.make_cand(trial % 3 == 0 ? 2 : stim.rnd_range(0, 2), 0, 31, stim.chance(20));
+      n = grp_model::users_of(c);
+      for (int k = 0; k < 4; k++) begin
+        en[k] = 1'b1;
+        for (int s = 0; s < 16; s++)
+          vec[k][s] = chan_mem[grp_model::user_of(c, k)][s];
+      end
+      grp_model::candidate_losses(c, en, vec, d);
+      worst = 0;
+      for (int k = 0; k < n; k++)
+        for (int s = 0; s < 16; s++)
+          if (d.loss[k][s] > worst)
+            worst = d.loss[k][s];
+      if (worst > 145 || (d.singular && !stim.chance(10)))
+        continue;
+
+      // SINR sum of 16 times the target, or 15 more
+      for (int k = 0; k < n; k++) begin
+        extra     = ((trial + k) % 2) ? 15 : 0;
+        target[k] = 95 + (3 * trial + 7 * k) % 10;
+        for (int s = 0; s < 16; s++) begin
+          value = target[k] + int'(d.loss[k][s]) + ((s < extra) ? 1 : 0);
+          word[s / 8][8 * (s % 8) +: 8] = 8'(value);
+        end
+        queue_snr(int'(grp_model::user_of(c, k)), 0, word[0]);
+        queue_snr(int'(grp_model::user_of(c, k)), 1, word[1]);
+      end
+      chw_drain();
+      w = predict(c);
+      for (int k = 0; k < n; k++)
+        if (!d.singular && w[4*k +: 4] !== 4'(target[k] - 93))
+          error($sformatf("solver case built wrong: %s", show_result(w)));
+      cand_fifo.push_back(c);
+      sent++;
+      wait_drained(2000);
+    end
+    note($sformatf("%0d candidates on a threshold edge", sent));
+  endtask
+
+  // ==========================================================
   // Run: transmit bus
   // ==========================================================
 
@@ -2264,6 +2351,7 @@ module opah_grp_tb;
       "reset_hs":    run_reset_hs();
       "txb":         run_txb();
       "model":       run_model();
+      "solver":      run_solver();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 
