@@ -108,7 +108,10 @@ with all three clocks at 10 ns (100 MHz) and 300 ps of setup uncertainty. In
 ``shift`` only ``scan_mode`` is held by case analysis. It bypasses the reset
 synchronizers and nothing else, so ``scan_en`` stays a timed input and its
 buffer tree is checked. Clock gates are ASAP7 ICG cells in a wrapper, with
-their test enable driven by ``scan_en``.
+their test enable driven by ``scan_en``. The resets are held inactive while
+scan_en is high, and change only with scan_en low, so that a reset reaching an
+output through the bypass never races a shift edge. The scan shift simulation
+asserts this.
 
 3. Data formats
 ===============
