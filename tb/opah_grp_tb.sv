@@ -470,6 +470,8 @@ module opah_grp_tb;
   bit           burst_state  = 1'b1;
   int           tx_percent   = 0;
   longint       chw_accepted = 0;
+  bit           chw_idle_fixed = 1'b0;
+  logic [139:0] chw_idle_word  = '0;
 
   always @(negedge clk_core) begin
     if (!sch_cand_valid || cand_taken) begin
@@ -489,6 +491,10 @@ module opah_grp_tb;
       if (chw_fifo.size() > 0) begin
         {chw_addr, chw_data} <= chw_fifo.pop_front();
         chw_valid <= 1'b1;
+      end
+      else if (chw_idle_fixed) begin
+        {chw_addr, chw_data} <= chw_idle_word;
+        chw_valid <= 1'b0;
       end
       else begin
         chw_addr  <= 12'(junk.rnd());
@@ -528,6 +534,13 @@ module opah_grp_tb;
   longint chw_low_cycles    = 0;
   longint cand_stall_cycles = 0;
   int     cand_low_run      = 0;
+
+  // Last accepted channel word until it is seen written
+  bit           chw_pending      = 1'b0;
+  logic [11:0]  chw_pending_addr = '0;
+  logic [127:0] chw_pending_old  = '0;
+  bit           chw_ready_cycle  = 1'b1;
+  longint       chw_dropped      = 0;
 
   bit trace = 1'b0;
 
@@ -574,15 +587,23 @@ module opah_grp_tb;
         cand_taken = 1'b1;
         accept_candidate(sch_cand_data);
       end
+      // ready with a word held means that word is written at this edge
+      if (chw_ready)
+        chw_pending = 1'b0;
       if (chw_valid && chw_ready) begin
         chw_taken = 1'b1;
         chw_accepted++;
+        chw_pending      = 1'b1;
+        chw_pending_addr = chw_addr;
         if (!chw_addr[11]) begin
+          chw_pending_old = chan_mem[chw_addr[10:4]][chw_addr[3:0]];
           chan_mem[chw_addr[10:4]][chw_addr[3:0]] = chw_data;
         end
         else begin
-          for (int i = 0; i < 8; i++)
+          for (int i = 0; i < 8; i++) begin
+            chw_pending_old[8*i +: 8] = snr_mem[chw_addr[10:4]][8 * chw_addr[3] + i];
             snr_mem[chw_addr[10:4]][8 * chw_addr[3] + i] = chw_data[8*i +: 8];
+          end
         end
       end
     end
@@ -592,6 +613,11 @@ module opah_grp_tb;
   logic [66:0] core_snap      = '0;
   bit          core_snap_ok   = 1'b0;
   int          core_snap_edges = 0;
+
+  always @(posedge clk_core) begin
+    #0.01;
+    chw_ready_cycle = chw_ready;
+  end
 
   always @(posedge clk_core) begin
     if (core_snap_ok && core_snap_edges == core_reset_edges &&
@@ -607,7 +633,24 @@ module opah_grp_tb;
   // Reset bookkeeping
   // ==========================================================
 
+  // A word still waiting for its macro is dropped by the reset. A word whose write edge the
+  // reset meets may go either way, so such writes only target users that no candidate names.
+  function automatic void drop_waiting_word();
+    if (chw_pending && !chw_ready_cycle) begin
+      chw_dropped++;
+      if (!chw_pending_addr[11]) begin
+        chan_mem[chw_pending_addr[10:4]][chw_pending_addr[3:0]] = chw_pending_old;
+      end
+      else begin
+        for (int i = 0; i < 8; i++)
+          snr_mem[chw_pending_addr[10:4]][8 * chw_pending_addr[3] + i] = chw_pending_old[8*i +: 8];
+      end
+    end
+    chw_pending = 1'b0;
+  endfunction
+
   always @(negedge rst_core_n) begin
+    drop_waiting_word();
     core_reset_edges++;
     reset_epoch++;
     core_after_reset = 1'b1;
@@ -1751,6 +1794,77 @@ module opah_grp_tb;
     tx_percent = 0;
   endtask
 
+  // A zero vector for user 15 is offered while candidates of users 0..11 read the banks. Once
+  // one waits behind a bank read, the core reset asserts in that cycle. The same word stays on
+  // the idle bus through the reset, so a held word that survived it would be written as well.
+  task automatic dropped_word_check();
+    logic [127:0] old;
+    logic [139:0] word;
+    logic [33:0]  c;
+    logic [63:0]  w;
+    longint taken_before;
+    longint dropped_before;
+    int  s;
+    int  n;
+    bit  waited;
+
+    res_mode = RES_READY;
+    for (int i = 0; i < 40; i++)
+      cand_fifo.push_back(stim.make_cand(2, 0, 11, i == 39));
+    waited = 1'b0;
+    dropped_before = chw_dropped;
+    for (int attempt = 0; attempt < 80 && !waited; attempt++) begin
+      s    = stim.rnd_range(0, 15);
+      old  = chan_mem[15][s];
+      word = {1'b0, 7'd15, 4'(s), 128'h0};
+      chw_idle_word  = word;
+      chw_idle_fixed = 1'b1;
+      while (items.size() < 2)
+        @(posedge clk_core);
+      wait_core(stim.rnd_range(0, 9));
+      taken_before = chw_accepted;
+      chw_fifo.push_back(word);
+      do begin
+        @(posedge clk_core);
+        #0.05;
+      end while (chw_accepted == taken_before);
+      if (!chw_ready) begin
+        waited = 1'b1;
+        #(core_period * 0.2);
+        rst_core_n = 1'b0;
+        #(core_period * 4.0);
+        rst_core_n = 1'b1;
+      end
+      else begin
+        chw_fifo.push_back({1'b0, 7'd15, 4'(s), old});
+        chw_drain();
+      end
+    end
+    traffic_stop();
+    wait_drained(3000);
+    if (!waited)
+      error("no channel word waited for a bank read");
+    else if (chw_dropped != dropped_before + 1 || chan_mem[15][s] !== old)
+      error("waiting channel word not taken as dropped");
+    note($sformatf("channel word for user 15 subband %0d dropped by the core reset", s));
+
+    // candidates with user 15 see its old vector
+    for (int u = 0; u < 16; u++)
+      en_model[0][u] = 1'b1;
+    write_enables();
+    for (int i = 0; i < 6; i++) begin
+      c = stim.make_cand(i % 3, 0, 14, i == 5);
+      n = grp_model::users_of(c);
+      c[7 * (i % n) +: 7] = 7'd15;
+      w = predict(c);
+      if (w[61:60] != 2'b00)
+        error($sformatf("check candidate %h gives %s", c, show_result(w)));
+      cand_fifo.push_back(c);
+    end
+    wait_drained(3000);
+    chw_idle_fixed = 1'b0;
+  endtask
+
   task automatic run_reset_core();
     thresholds_t set_a;
 
@@ -1808,6 +1922,8 @@ module opah_grp_tb;
       for (int u = 0; u < 4; u++)
         user_check(u);
     end
+
+    dropped_word_check();
 
     // reset of an idle block with words held behind closed clock gates
     res_mode = RES_STALL;
@@ -2057,8 +2173,11 @@ module opah_grp_tb;
   // ==========================================================
 
   // Each user's SNR is set from the model's losses so that its mean sits exactly on a threshold
-  // and its sum sits on a multiple of 16 (or one below). A loss one step off on any subband then
-  // moves the MCS, which the result word alone would otherwise hide behind the mean.
+  // (sum a multiple of 16) or one step below the next (sum 15 over a multiple of 16). A loss one
+  // step off on any subband then moves the MCS, which the result word alone would otherwise hide
+  // behind the mean. The ladder of step 1 catches both directions on every edge. The ladders of
+  // step 4 put the effective SINR on values with their low bits set, the last one below zero
+  // through the backoff.
   task automatic run_solver();
     logic [33:0] c;
     logic [63:0] w;
@@ -2071,7 +2190,15 @@ module opah_grp_tb;
     int extra;
     int value;
     int sent;
+    int total;
+    int step;
+    int base;
+    int backoff;
+    int level;
+    int below;
+    int quota [3] = '{100, 90, 90};
     int target [4];
+    int mcs [4];
     longint worst;
 
     for (int u = 0; u < 32; u++) begin
@@ -2081,55 +2208,76 @@ module opah_grp_tb;
         queue_vectors(u, stim.rnd_range(2, 127), -1, 0, 0);
     end
     chw_drain();
-    for (int u = 0; u < 32; u++)
-      user_write(u, {28'(stim.rnd()), 4'd15, 8'd0, 24'(stim.rnd_range(500, 80000))});
     en_model[0] = '1;
     write_enables();
-    foreach (ladder[m])
-      ladder[m] = 12'(93 + m);
-    write_shadow(ladder);
-    reg_write(12'h001, 32'h1);
     res_mode = RES_READY;
+    total = 0;
 
-    sent = 0;
-    for (int trial = 0; sent < 150 && trial < 600; trial++) begin
-      c = stim.make_cand(trial % 3 == 0 ? 2 : stim.rnd_range(0, 2), 0, 31, stim.chance(20));
-      n = grp_model::users_of(c);
-      for (int k = 0; k < 4; k++) begin
-        en[k] = 1'b1;
-        for (int s = 0; s < 16; s++)
-          vec[k][s] = chan_mem[grp_model::user_of(c, k)][s];
-      end
-      grp_model::candidate_losses(c, en, vec, d);
-      worst = 0;
-      for (int k = 0; k < n; k++)
-        for (int s = 0; s < 16; s++)
-          if (d.loss[k][s] > worst)
-            worst = d.loss[k][s];
-      if (worst > 145 || (d.singular && !stim.chance(10)))
-        continue;
+    for (int phase = 0; phase < 3; phase++) begin
+      step    = (phase == 0) ? 1 : 4;
+      base    = (phase == 0) ? 93 : (phase == 1) ? 3 : -57;
+      backoff = (phase == 2) ? 100 : 0;
+      for (int u = 0; u < 32; u++)
+        user_write(u, {28'(stim.rnd()), 4'd15, 8'(backoff), 24'(stim.rnd_range(500, 80000))});
+      foreach (ladder[m])
+        ladder[m] = 12'(base + step * m);
+      write_shadow(ladder);
+      reg_write(12'h001, 32'h1);
 
-      // SINR sum of 16 times the target, or 15 more
-      for (int k = 0; k < n; k++) begin
-        extra     = ((trial + k) % 2) ? 15 : 0;
-        target[k] = 95 + (3 * trial + 7 * k) % 10;
-        for (int s = 0; s < 16; s++) begin
-          value = target[k] + int'(d.loss[k][s]) + ((s < extra) ? 1 : 0);
-          word[s / 8][8 * (s % 8) +: 8] = 8'(value);
+      sent = 0;
+      for (int trial = 0; sent < quota[phase] && trial < 600; trial++) begin
+        if (phase == 0)
+          c = stim.make_cand(trial % 3 == 0 ? 2 : stim.rnd_range(0, 2), 0, 31, stim.chance(20));
+        else
+          c = stim.make_cand(sent % 4 == 3 ? (sent / 4) % 2 : 2, 0, 31, stim.chance(20));
+        n = grp_model::users_of(c);
+        for (int k = 0; k < 4; k++) begin
+          en[k] = 1'b1;
+          for (int s = 0; s < 16; s++)
+            vec[k][s] = chan_mem[grp_model::user_of(c, k)][s];
         end
-        queue_snr(int'(grp_model::user_of(c, k)), 0, word[0]);
-        queue_snr(int'(grp_model::user_of(c, k)), 1, word[1]);
+        grp_model::candidate_losses(c, en, vec, d);
+        worst = 0;
+        for (int k = 0; k < n; k++)
+          for (int s = 0; s < 16; s++)
+            if (d.loss[k][s] > worst)
+              worst = d.loss[k][s];
+        if (worst > 145 || (d.singular && !stim.chance(10)))
+          continue;
+
+        // level -1 is just below T0, so the user is unservable
+        for (int k = 0; k < n; k++) begin
+          level = (sent + 4 * k) % 15 - 1;
+          below = (sent / 15 + k) % 2;
+          if (level < 0) begin
+            target[k] = base - 1;
+            mcs[k]    = 15;
+            below     = 1;
+          end
+          else begin
+            target[k] = base + step * level + (below ? step - 1 : 0);
+            mcs[k]    = level;
+          end
+          extra = below ? 15 : 0;
+          for (int s = 0; s < 16; s++) begin
+            value = target[k] + backoff + int'(d.loss[k][s]) + ((s < extra) ? 1 : 0);
+            word[s / 8][8 * (s % 8) +: 8] = 8'(value);
+          end
+          queue_snr(int'(grp_model::user_of(c, k)), 0, word[0]);
+          queue_snr(int'(grp_model::user_of(c, k)), 1, word[1]);
+        end
+        chw_drain();
+        w = predict(c);
+        for (int k = 0; k < n; k++)
+          if (!d.singular && w[4*k +: 4] !== 4'(mcs[k]))
+            error($sformatf("solver case built wrong for user %0d: %s", k, show_result(w)));
+        cand_fifo.push_back(c);
+        sent++;
+        wait_drained(2000);
       end
-      chw_drain();
-      w = predict(c);
-      for (int k = 0; k < n; k++)
-        if (!d.singular && w[4*k +: 4] !== 4'(target[k] - 93))
-          error($sformatf("solver case built wrong: %s", show_result(w)));
-      cand_fifo.push_back(c);
-      sent++;
-      wait_drained(2000);
+      total += sent;
     end
-    note($sformatf("%0d candidates on a threshold edge", sent));
+    note($sformatf("%0d candidates on a threshold edge", total));
   endtask
 
   // ==========================================================
@@ -2327,6 +2475,7 @@ module opah_grp_tb;
       "workload": limit_ns = 150000.0;
       "mixed":    limit_ns = 150000.0;
       "regport":  limit_ns = 150000.0;
+      "solver":   limit_ns = 150000.0;
       default:    limit_ns = 80000.0;
     endcase
     fork
