@@ -119,7 +119,7 @@ listed in the following table in the same form.
      - Two users with the same vector: marking only the user at the failing pivot gave the other a 0 dB loss and a high MCS, and swapping the users moved the mark.
      - serious
      - A singular pivot makes the whole candidate singular, and it never becomes the best group (specification section 4.4).
-     - Model case and test=mixed: an inseparable pair in both orders gives a singular result.
+     - Model case (identical vectors are singular) and test=mixed: a pair that is inseparable on one subband, in two user orders and two group sizes, gives a singular result.
    * - DR-17
      - A threshold commit or a tracker clear taken at the sequencer's candidate boundary reached a candidate still in flight.
      - serious
@@ -129,7 +129,7 @@ listed in the following table in the same form.
      - One shared exponent per matrix left a weak user's pivot at about one count, so its SINR was lost.
      - serious
      - Each user is scaled by its own power of two before factoring (specification section 4.2).
-     - Model case and test=mixed: a strong and a weak user in one group.
+     - test=mixed: groups drawn from users at full scale (amplitude 127) and at small amplitude (3), and a four-user group drawn at random from both sets; model case of doubled vectors giving the same loss.
    * - DR-19
      - An asynchronous reset changed a handshake output inside a running neighbour's setup window.
      - serious
