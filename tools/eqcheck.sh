@@ -55,7 +55,10 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [clk_core, clk_tx, clk_reg]
-constants: {scan_en: 0}
+constants: {scan_en: 0, scan_mode: 0}
+reset: {rst_core_n: 0, rst_tx_n: 0, rst_reg_n: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
 control_rule: off
 hints: ['in/stages']
 threads: ${EQ_THREADS:-8}
