@@ -24,8 +24,10 @@ done
 
 yosys -q -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $out/cells.v"
 # Physical-only cells have no Liberty entry
-for cell in TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL; do
-    printf 'module %s;\nendmodule\n' "$cell" >> "$out/cells.v"
+for flavor in R L SL; do
+  for cell in TAPCELL FILLER FILLERxp5; do
+    printf 'module %s_ASAP7_75t_%s;\nendmodule\n' "$cell" "$flavor" >> "$out/cells.v"
+  done
 done
 
 count=$(grep -c '^module' "$out/cells.v")

@@ -1,0 +1,43 @@
+..
+   ==============================================================
+   rtl_freeze.rst   RTL freeze and the outline it sets
+   ==============================================================
+
+=============================
+RTL freeze and its outline
+=============================
+
+The RTL was frozen at commit 474c21b, after the bench, coverage and
+mutant runs had passed on it (verification_first.rst and the mutant
+figures in the README). From this commit on, an RTL change needs a reason
+from a report, a review or a failing test, and coverage runs in CI.
+
+The cell areas of the frozen RTL, from the CI build of that commit, are
+given in the following table.
+
+==========================================  ============  ===========
+Figure                                      Cells         Area (um2)
+==========================================  ============  ===========
+Synthesized netlist, standard cells         42,502        5,731.7
+Placed netlist, after scan swap and repair  45,148        6,939.4
+Macros (20)                                 --            13,376.5
+==========================================  ============  ===========
+
+The outline is derived from the placed area, which holds the scan flip-
+flops and the placement repair, at 50% utilization with the east-west
+side 1.5 times the north-south side:
+
+=============================  ==============================================
+Step                           Value
+=============================  ==============================================
+Core area at 50%               (6,939.4 + 13,376.5) / 0.50 = 40,631.8 um2
+Height                         sqrt(40,631.8 / 1.5) = 164.58, to 76 rows of
+                               2.16 um: 164.16 um
+Width                          1.5 x 164.16 = 246.24 um (4,560 sites)
+Utilization by that area       20,315.9 / 40,422.8 = 50.3%
+Reduced outline                246.24 x 0.96 = 236.39 um wide
+=============================  ==============================================
+
+The synthesized area alone would give a core of 38,216 um2. The placed
+area is used because the scan flip-flops and the repair buffers are part
+of the frozen netlist that every later stage starts from.
