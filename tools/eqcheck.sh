@@ -21,6 +21,10 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 read -r -a rtl < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 macro_libs=()
 lib_args=(--lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+for kind in SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 AO_RVT_SS_nldm_211120; do
+    gzip -dc "$lib_dir/asap7sc7p5t_$kind.lib.gz" > "$work/in/rtl_$kind.lib"
+    lib_args+=(--lib "$work/in/rtl_$kind.lib")
+done
 for macro in fakeram_256x64 fakeram7_256x34 fakeram7_128x64; do
     macro_libs+=("$lib_dir/$macro.lib")
     lib_args+=(--lib "$lib_dir/$macro.lib")

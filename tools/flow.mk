@@ -30,4 +30,12 @@ SDC_FAULTS = STA-0(349|354|363|366|471)\]|not found\.|does nothing
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
-EARLY_CMD = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml --early
+EARLY_CMD   = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml --early
+SIGNOFF_JOBS = 8
+SIGN_CMD     = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS)
+
+# --------------------------------------------------------------
+# GDS merge
+# --------------------------------------------------------------
+# KLayout's Python module, as the platform's Python holds it
+MERGE_CMD = $(PYTHON_EXE) flow/gds_merge.py

@@ -46,6 +46,9 @@ link_design $top
 # Instantiated clock gates stay, also those held open in reset.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# The reset synchronizers' scan bypass stays two visible cells.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 # --------------------------------------------------------------
