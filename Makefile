@@ -1,5 +1,5 @@
 # ==============================================================
-# Makefile   Opah-GRP synthesis, floorplan and placement
+# Makefile   Opah-GRP from synthesis to GDS and sign-off
 # ==============================================================
 # A stage runs again when the content of its inputs changes: each
 # stage keeps a stamp of their sha256 sums and its settings, and
@@ -16,6 +16,9 @@ BUILD   ?= build
 SYNTH_DIR     = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR     = $(BUILD)/place
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINAL_DIR     = $(BUILD)/final
 EARLY_DIR     = $(BUILD)/signoff_early
 
 # Sources: the design description's list, else every file in rtl/
@@ -32,7 +35,9 @@ export CELL_AREA_UM2 CORE_UTIL_PCT CORE_ASPECT EAST_CUT_PCT EAST_CLEAR_PCT PIN_C
 export SNR_IN_ROW_MIN_UM MACRO_HALO_UM CHANNEL_ROWS_UM TAP_DISTANCE_UM
 export PDN_M5_PITCH_UM PDN_M6_PITCH_UM PDN_M7_WIDTH_UM PDN_M7_PITCH_UM PDN_M7_OFFSET_UM
 export PLACE_DENSITY TXB_STRIP_UM SCAN_CHAINS MAX_FANOUT SETUP_MARGIN_PS SIGNAL_LAYERS CLOCK_LAYERS
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR FUNC_SDC MACRO_LIBS
+export CLOCK_RC_LAYER TRUNK_BUFFER CTS_MAX_SKEW_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_BUFFER HOLD_MARGIN_PS
+export PORT_WINDOW_PCT PORT_WINDOW_PS PORT_BUFFER
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FUNC_SDC SHIFT_SDC MACRO_LIBS
 export RTL_FILES
 export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export SYNTH_THREADS = $(THREADS)
@@ -48,7 +53,8 @@ define stamp
 endef
 
 .PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt \
-        cts route gds signoff clean FORCE
+        cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff \
+        clean FORCE
 
 all: place early image check
 
@@ -135,13 +141,98 @@ image: $(PLACE_DEF)
 	cp $(PLACE_DIR)/placed.png doc/images/placed.png
 
 # --------------------------------------------------------------
-# Later stages
+# Clock trees: trunk, SRAM clocks, repair in both modes
 # --------------------------------------------------------------
-cts route gds signoff:
-	@echo "$@: this stage is not written yet"; exit 1
+CTS_DB      = $(CTS_DIR)/$(DESIGN_TOP).odb
+CTS_SCRIPTS = $(addprefix flow/,corners.tcl cts.tcl checks.tcl stage_report.tcl)
+
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(PLACE_DEF) $(SDC_FILES) $(CTS_SCRIPTS),$(CLOCK_RC_LAYER) $(TRUNK_BUFFER) \
+	  $(CTS_MAX_SKEW_PS) $(SRAM_CLOCK_LEAD_PS) $(SRAM_CLOCK_BUFFER) $(PORT_BUFFER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_FANOUT) $(CHANNEL_ROWS_UM))
+
+$(CTS_DB): $(PLACE_DEF) $(CTS_DIR)/inputs.sha256
+	$(LAYOUT_CMD) $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(CTS_DIR)/cts.log | tail -20; exit 1; }
+	@if grep -E "$(SDC_FAULTS)" $(CTS_DIR)/cts.log; then echo "cts: a constraint matched nothing"; exit 1; fi
+	@cat $(CTS_DIR)/cts.txt $(CTS_DIR)/sram_clocks.txt
+
+# --------------------------------------------------------------
+# Routing: global, antennas, detailed, fill
+# --------------------------------------------------------------
+ROUTE_DEF     = $(ROUTE_DIR)/$(DESIGN_TOP).def
+ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl route.tcl checks.tcl stage_report.tcl)
+
+route: $(ROUTE_DEF)
+
+$(ROUTE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(CTS_DB) $(SDC_FILES) $(ROUTE_SCRIPTS),$(CLOCK_RC_LAYER) $(HOLD_MARGIN_PS) \
+	  $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(MAX_FANOUT))
+
+$(ROUTE_DEF): $(CTS_DB) $(ROUTE_DIR)/inputs.sha256
+	$(LAYOUT_CMD) $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(ROUTE_DIR)/route.log | tail -20; exit 1; }
+	@if grep -E "$(SDC_FAULTS)" $(ROUTE_DIR)/route.log; then echo "route: a constraint matched nothing"; exit 1; fi
+	@cat $(ROUTE_DIR)/global.txt $(ROUTE_DIR)/route.txt
+
+# --------------------------------------------------------------
+# Final layout: DEF, netlist and merged GDS
+# --------------------------------------------------------------
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
+GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+final gds: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ROUTE_DEF)
+	@mkdir -p $(@D)
+	cp $(ROUTE_DEF) $@
+	cp $(ROUTE_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).v
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	$(MERGE_CMD) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FINAL_DEF) $@ $(DESIGN_TOP) \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEF_FILES) $(MACRO_LEFS) -- $(GDS_FILES)
+
+# --------------------------------------------------------------
+# Checks of the layout, each with a case that must fail
+# --------------------------------------------------------------
+checks: $(FINAL_DEF)
+	CHECK_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb CHECK_OUT=$(ROUTE_DIR)/clock_skew.txt \
+	  $(LAYOUT_CMD) $(ROUTE_DIR)/clock_skew.log scripts/clock_skew.tcl
+	python3 scripts/def_check.py $(FINAL_DEF) --lef $(LEF_FILES) $(MACRO_LEFS) \
+	  --layers M1-M7 --max-util 70
+	python3 scripts/slvt_share.py $(FINAL_DIR)/$(DESIGN_TOP).v $(SLVT_LIMIT_PCT)
+	PLACE_DIR=$(ROUTE_DIR) $(LAYOUT_CMD) $(ROUTE_DIR)/check.log scripts/check_floorplan.tcl
+
+# The placed design has no clock tree, the routed one uses M6 and
+# M7 and fills far more than 40%, and SLVT exceeds 5%: every case
+# must fail.
+checks_bad: $(FINAL_DEF)
+	@if CHECK_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb CHECK_OUT=$(PLACE_DIR)/clock_skew_bad.txt \
+	    $(LAYOUT_CMD) $(PLACE_DIR)/clock_skew_bad.log scripts/clock_skew.tcl > /dev/null 2>&1; \
+	  then echo "checks_bad: clock check passed without a tree"; exit 1; fi
+	@if python3 scripts/def_check.py $(FINAL_DEF) --lef $(LEF_FILES) $(MACRO_LEFS) --layers M1-M5 \
+	    --max-util 70 > /dev/null; then echo "checks_bad: layer check passed on M1-M5"; exit 1; fi
+	@if python3 scripts/def_check.py $(FINAL_DEF) --lef $(LEF_FILES) $(MACRO_LEFS) --layers M1-M7 \
+	    --max-util 40 > /dev/null; then echo "checks_bad: utilization check passed at 40%"; exit 1; fi
+	@if python3 scripts/slvt_share.py $(FINAL_DIR)/$(DESIGN_TOP).v 5 > /dev/null; \
+	  then echo "checks_bad: SLVT check passed at 5%"; exit 1; fi
+	@echo "checks_bad: every bad case failed as it must"
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
+	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
+
+signoff: $(FINAL_GDS)
+	$(SIGN_CMD) --out $(BUILD)/signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EARLY_DIR)
 
 FORCE:
 

@@ -83,3 +83,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# --------------------------------------------------------------
+# Small layout picture of the final block for the README
+# --------------------------------------------------------------
+readme_image: $(FINAL_DEF)
+	mkdir -p $(BUILD)/img doc/images
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(BUILD)/img/layout_small.png IMAGE_RESOLUTION=0.7 \
+	  $(VIEW_CMD) flow/image.tcl > $(BUILD)/img/image.log 2>&1
+	cp $(BUILD)/img/layout_small.png doc/images/layout_small.png

@@ -76,6 +76,17 @@ port_budget clk_core rst_core_n
 port_budget clk_tx   rst_tx_n
 port_budget clk_reg  rst_reg_n
 
+# Each reset also reaches its handshake outputs through the bypass
+# and the output gates, and two half-period budgets leave that path
+# no time. The resets are held inactive while shifting, so the path
+# gets a second shift cycle; the scan shift simulation asserts that
+# no reset changes while scan_en is high.
+set resets        [get_ports {rst_core_n rst_tx_n rst_reg_n}]
+set reset_outputs [get_ports {chw_ready sch_cand_ready sch_res_valid txb_out_valid reg_ack}]
+set_multicycle_path -setup 2 -from $resets -to $reset_outputs
+# Hold stays on the launch edge of that second cycle.
+set_multicycle_path -hold 1 -from $resets -to $reset_outputs
+
 # Scan ports on the clock of their own chain
 foreach chain {0 1 2 3 4} { port_budget clk_core [list scan_in[$chain] scan_out[$chain]] }
 foreach chain {5 6}       { port_budget clk_tx   [list scan_in[$chain] scan_out[$chain]] }

@@ -17,9 +17,9 @@ SLVT_LIMIT_PCT  ?= 25
 # --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# Standard-cell area after scan at RTL freeze, the base of the
-# outline; the netlist's own area is reported beside it.
-CELL_AREA_UM2   ?= 6300
+# Placed standard-cell area of the frozen RTL (runs/rtl_freeze.rst),
+# the base of the outline at 50% utilization.
+CELL_AREA_UM2   ?= 6939
 CORE_UTIL_PCT   ?= 50
 CORE_ASPECT     ?= 1.5
 # East edge cut as a share of the base width (4 for the reduced block)
@@ -53,6 +53,25 @@ TXB_STRIP_UM    ?= 6
 SCAN_CHAINS     ?= 8
 MAX_FANOUT      ?= 24
 SETUP_MARGIN_PS ?= 0
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+# Clock wires are priced on the layer that carries most of the tree
+# above the leaves (routed: M6 1,689 um, M7 1,043, M5 557, M4 408)
+CLOCK_RC_LAYER  ?= M6
+TRUNK_BUFFER    ?= BUFx16f_ASAP7_75t_R
+CTS_MAX_SKEW_PS ?= 20
+# The SRAMs lead their registers by this much at the fast corner
+SRAM_CLOCK_LEAD_PS ?= 40
+SRAM_CLOCK_BUFFER  ?= BUFx24_ASAP7_75t_SL
+HOLD_MARGIN_PS  ?= 5
+# Buffer between a port and the logic it meets
+PORT_BUFFER     ?= BUFx4_ASAP7_75t_R
+# Port registers within this share of the period or these ps of
+# their clock's mean arrival, whichever is less
+PORT_WINDOW_PCT ?= 5
+PORT_WINDOW_PS  ?= 30
 
 # --------------------------------------------------------------
 # Routing

@@ -35,7 +35,8 @@ Height                         sqrt(40,631.8 / 1.5) = 164.58, to 76 rows of
                                2.16 um: 164.16 um
 Width                          1.5 x 164.16 = 246.24 um (4,560 sites)
 Utilization by that area       20,315.9 / 40,422.8 = 50.3%
-Reduced outline                246.24 x 0.96 = 236.39 um wide
+Reduced outline                246.24 x 0.96 = 236.39, to the site grid:
+                               236.41 um wide
 =============================  ==============================================
 
 The synthesized area alone would give a core of 38,216 um2. The placed

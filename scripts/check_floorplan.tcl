@@ -39,6 +39,7 @@ set base_width  [expr {$core_width / (1.0 - [dict get $settings EAST_CUT_PCT] / 
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]

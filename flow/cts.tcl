@@ -1,0 +1,282 @@
+# ==============================================================
+# cts.tcl   Clock trees, SRAM clocks and timing repair
+# ==============================================================
+
+source flow/corners.tcl
+source flow/checks.tcl
+read_db $env(PLACE_DIR)/$env(DESIGN_TOP).odb
+read_sdc -mode func $env(FUNC_SDC)
+source $platform/setRC.tcl
+
+set out   $env(CTS_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* TAPCELL*}
+set_max_fanout $env(MAX_FANOUT) [current_design]
+
+# The platform prices clock wires at 51 ohm/um; the tree is
+# routed on the upper layers, so it takes their values.
+set_wire_rc -clock -layer $env(CLOCK_RC_LAYER)
+
+# --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+# A port that meets logic gets a buffer of its own, placed at the
+# pin. An inverter counts as logic.
+# Ports that meet only buffers, clock ports and ports driven by tie
+# cells stay.
+set port_master [[ord::get_db] findMaster $env(PORT_BUFFER)]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1.0]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [string match clk_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {![llength $masters] || [llength [lsearch -all -inline -not -regexp $masters {^(BUF|TIE)}]] == 0} continue
+
+    # The port keeps its net, whose name is the port's; the cells
+    # move to a new net behind the buffer.
+    set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
+    set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+global_connect
+detailed_placement
+puts "cts: $port_buffers port buffers"
+
+# Repair would otherwise take the buffers out again or hang logic
+# on the port nets. The buffers themselves may still be sized.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![string match clk_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend port_nets [[$bterm getNet] getName]
+    }
+}
+set_dont_touch [get_nets $port_nets]
+
+# --------------------------------------------------------------
+# SRAM clock pins off the tree
+# --------------------------------------------------------------
+# The macros are clocked after the tree, from a buffer of their
+# own at each pin channel, so that they can lead their registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {[[$iterm getNet] getName] ne "clk_core"} {
+        error "cts: [$inst getName] is not clocked by clk_core"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_core"
+
+# --------------------------------------------------------------
+# Trunk buffer and trees
+# --------------------------------------------------------------
+# Central band from the macro rows, as in the guides
+set core [$block getCoreArea]
+set band_top    [$core yMax]
+set band_bottom [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] == [$core yMax]} { set band_top [expr {min($band_top, [$box yMin])}] }
+    if {[$box yMin] == [$core yMin]} { set band_bottom [expr {max($band_bottom, [$box yMax])}] }
+}
+set trunk_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set trunk_y [ord::dbu_to_microns [expr {($band_top + $band_bottom) / 2}]]
+
+set trunk [insert_buffer -buffer_cell $env(TRUNK_BUFFER) -net [get_nets clk_core] \
+    -location [list $trunk_x $trunk_y] -buffer_name clk_core_trunk -net_name clk_core_trunk]
+
+clock_tree_synthesis -max_skew $env(CTS_MAX_SKEW_PS)
+report_cts -out_file $out/cts.rpt
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------
+# SRAM clock buffers
+# --------------------------------------------------------------
+# Each pair of facing macros shares a pin channel, and one buffer
+# in the channel drives both clock pins. The channel buffers of a
+# row hang on a row buffer at the trunk, which taps the clock ahead
+# of the trunk buffer, so that the macros lead the mean register
+# arrival at the fast corner by about SRAM_CLOCK_LEAD_PS. The lead
+# pays the 50 ps hold of the SRAM inputs.
+set ::clock_tree_built 1
+set buffer_master [[ord::get_db] findMaster $env(SRAM_CLOCK_BUFFER)]
+
+proc fast_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clk_core arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The buffer takes the name with _buffer, its output net the name
+# itself, so that no instance and net share one.
+proc clock_buffer {name location input} {
+    global block buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Row buffers at the trunk, on the net into the trunk buffer
+set feed [[$trunk findITerm A] getNet]
+set row_x [ord::microns_to_dbu $trunk_x]
+set inset [ord::microns_to_dbu 2.0]
+set row_buffers [dict create \
+    north [clock_buffer sram_clock_north [list $row_x [expr {$band_top - $inset}]] $feed] \
+    south [clock_buffer sram_clock_south [list $row_x [expr {$band_bottom + $inset}]] $feed]]
+
+# Channels between facing macros. The buffer stands in the
+# channel as near the clock pins as the channel rows reach: at the
+# mouth in the south row, deep in the channel in the north row,
+# where the pins are at the far end.
+set reach [ord::microns_to_dbu [expr {$env(CHANNEL_ROWS_UM) - 1.0}]]
+set channels {}
+foreach left $sram_clock_pins {
+    set left_box [[$left getInst] getBBox]
+    foreach right $sram_clock_pins {
+        set right_box [[$right getInst] getBBox]
+        set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+        if {$gap < [ord::microns_to_dbu 5.0] || $gap > [ord::microns_to_dbu 12.0]} continue
+        if {[$right_box yMax] < [$left_box yMin] || [$right_box yMin] > [$left_box yMax]} continue
+        set row [expr {[$left_box yMax] == [$core yMax] ? "north" : "south"}]
+        set pin_y [lindex [center [$left getBBox]] 1]
+        set spot_x [expr {([$left_box xMax] + [$right_box xMin]) / 2}]
+        if {$row eq "north"} {
+            set spot_y [expr {min($pin_y, min([$left_box yMin], [$right_box yMin]) + $reach)}]
+        } else {
+            set spot_y [expr {max([$left_box yMax], [$right_box yMax]) - [ord::microns_to_dbu 1.0]}]
+        }
+        lappend channels [list $left $right [list $spot_x $spot_y] $row]
+    }
+}
+if {[llength $channels] * 2 != [llength $sram_clock_pins]} {
+    error "cts: [llength $channels] pin channels for [llength $sram_clock_pins] SRAMs"
+}
+
+set sram_buffers {}
+foreach channel $channels {
+    lassign $channel left right spot row
+    set buffer [clock_buffer "sram_clock_[llength $sram_buffers]" $spot \
+        [[[dict get $row_buffers $row] findITerm Y] getNet]]
+    $left connect [[$buffer findITerm Y] getNet]
+    $right connect [[$buffer findITerm Y] getNet]
+    lappend sram_buffers $buffer
+}
+global_connect
+detailed_placement
+
+# Arrivals from global routes; placement estimates read long
+# clock wires slower. A row that leads the aim by more than the
+# trunk buffer's delay moves behind the trunk buffer.
+proc sram_leads {} {
+    global channels register_mean
+    global_route
+    estimate_parasitics -global_routing
+    set register_mean [mean_clock_arrival clk_core fast]
+    set leads {}
+    foreach channel $channels {
+        dict lappend leads [lindex $channel 3] \
+            [expr {$register_mean - [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]}]
+    }
+    return $leads
+}
+
+set trunk_delay [expr {[fast_arrival [get_pins [$trunk getName]/Y]] - [fast_arrival [get_pins [$trunk getName]/A]]}]
+dict for {row leads} [sram_leads] {
+    set mean_lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    puts [format "cts: %s SRAMs lead by %.1f ps ahead of the trunk buffer (%.1f ps)" $row $mean_lead $trunk_delay]
+    if {$mean_lead - $env(SRAM_CLOCK_LEAD_PS) > $trunk_delay} {
+        set input [[dict get $row_buffers $row] findITerm A]
+        $input disconnect
+        $input connect [[$trunk findITerm Y] getNet]
+    }
+}
+sram_leads
+set sram_report [open $out/sram_clocks.txt w]
+puts $sram_report [format "# clk_core register mean %.1f ps at the fast corner" $register_mean]
+puts $sram_report [format "%-16s %10s %8s  %s" buffer arrival_ps lead_ps macros]
+foreach buffer $sram_buffers channel $channels {
+    set arrival [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]
+    puts $sram_report [format "%-16s %10.1f %8.1f  %s %s" [$buffer getName] $arrival \
+        [expr {$register_mean - $arrival}] [[[lindex $channel 0] getInst] getName] [[[lindex $channel 1] getInst] getName]]
+}
+close $sram_report
+set_dont_touch [concat [dict values [dict map {row buffer} $row_buffers {$buffer getName}]] \
+    [lmap buffer $sram_buffers {$buffer getName}]]
+
+# --------------------------------------------------------------
+# Constraints after the tree
+# --------------------------------------------------------------
+# Port budgets now count from the mean register arrival, and the
+# shift mode joins so that its paths are repaired too.
+read_sdc -mode func $env(FUNC_SDC)
+read_sdc -mode shift $env(SHIFT_SDC)
+add_mode_scenes shift
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $env(SETUP_MARGIN_PS)
+
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $env(HOLD_MARGIN_PS)
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# --------------------------------------------------------------
+# Reports and results
+# --------------------------------------------------------------
+estimate_parasitics -placement
+set stage cts
+source flow/stage_report.tcl
+
+set summary [open $out/cts.txt a]
+puts $summary [format "%-20s %12d" hold_cells $hold_cells]
+close $summary
+
+write_db      $out/$env(DESIGN_TOP).odb
+write_def     $out/$env(DESIGN_TOP).def
+write_verilog $out/$env(DESIGN_TOP).v
