@@ -21,7 +21,23 @@ module reset_sync (
     end
   end
 
-  // Scan shift bypasses the stages so the raw pin controls the reset
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Scan shift bypasses the stages so the raw pin controls the reset.
+  // The bypass is built from kept cells: synthesis had folded it into the
+  // gates behind it, and the crossing check then saw the raw pin reach
+  // functional flip-flops although scan_mode = 0 blocks it.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
