@@ -228,8 +228,16 @@ checks_bad: $(FINAL_DEF)
 signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
+# The whole sign-off, then the project's own checks on the final
+# netlist; a miss of either fails unless signoff/pending lists it.
+OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
+             reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
+             checks:checks checks_bad:checks_bad
+
 signoff: $(FINAL_GDS)
-	$(SIGN_CMD) --out $(BUILD)/signoff
+	@status=0; $(SIGN_CMD) --out $(BUILD)/signoff || status=1; \
+	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EARLY_DIR)

@@ -92,3 +92,17 @@ readme_image: $(FINAL_DEF)
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(BUILD)/img/layout_small.png IMAGE_RESOLUTION=0.7 \
 	  $(VIEW_CMD) flow/image.tcl > $(BUILD)/img/image.log 2>&1
 	cp $(BUILD)/img/layout_small.png doc/images/layout_small.png
+
+# --------------------------------------------------------------
+# The same simulations on the final netlist
+# --------------------------------------------------------------
+FINAL_SIM = SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v SIM_CHAINS=$(PLACE_DIR)/chains.txt
+
+scan_shift_final reset_sim_final: %_final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory $* $(FINAL_SIM)
+
+scan_shift_final_bad: $(FINAL_DEF)
+	$(MAKE) --no-print-directory scan_shift_bad $(FINAL_SIM)
+
+reset_sim_final_bad: $(FINAL_DEF)
+	$(MAKE) --no-print-directory reset_sim_bad $(FINAL_SIM)

@@ -554,19 +554,19 @@ txb_pipe       two clock-gated stages of the transmit bus on clk_tx
 
 The core is sized from the standard-cell area and the macro area at 50%
 utilization, with the east-west side 1.5 times the north-south side. The die
-equals the core, so the bank rows sit flush with the die edge. The derivation
-is given in the following table. The cell area is the plan's estimate after
-scan until RTL freeze, when it is replaced by the placed area.
+equals the core, so the bank rows sit flush with the die edge. The cell area
+is the placed area of the RTL at its freeze, which holds the scan flip-flops
+and the placement repair. The derivation is given in the following table.
 
 =======================================  ===============  ==============================================
 Item                                     Value            Derivation
 =======================================  ===============  ==============================================
 Macro area                               13,376.5 um2     18 x 16.72 x 42.0 + 8.93 x 42.0 + 16.72 x 21.6
-Standard-cell area after scan            6,300 um2        estimate (setting CELL_AREA_UM2)
-Core area at 50%                         39,353 um2       (6,300 + 13,376.5) / 0.50
-Height                                   162.00 um        sqrt(39,353 / 1.5), to a multiple of 2.16 um
-Width (base)                             243.00 um        1.5 x 162.00, a multiple of the 0.054 um site
-Width (reduced)                          233.28 um        243.00 x 0.96
+Placed standard-cell area at freeze      6,939.4 um2      placement of the frozen RTL
+Core area at 50%                         40,632 um2       (6,939.4 + 13,376.5) / 0.50
+Height                                   164.16 um        sqrt(40,632 / 1.5) = 164.58, to 76 rows of 2.16 um
+Width (base)                             246.24 um        1.5 x 164.16, 4,560 sites of 0.054 um
+Width (reduced)                          236.41 um        246.24 x 0.96, to the site grid
 =======================================  ===============  ==============================================
 
 8.2 Macro rows
@@ -586,21 +586,21 @@ Item                       Length      Derivation
 =========================  ==========  ===================================================
 Bank pair                  43.44 um    16.72 + 10 + 16.72
 Four bank pairs            179.76 um   4 x 43.44 + 3 x 2
-East end of the banks      228.42 um   243.00 x 0.94, so 14.58 um (6%) stay clear
+East end of the banks      231.47 um   246.24 x 0.94, so 14.77 um (6%) stay clear
 North row                  217.41 um   179.76 + 2 + (8.93 + 10 + 16.72)
 South row                  225.20 um   179.76 + 2 + 43.44
 =========================  ==========  ===================================================
 
 The south row fits because the base core is at least 240 um wide, so the SNR
 memory stays in the row. The choice is made once from the base outline, and
-the reduced outline, whose banks end 4.86 um inside its east edge, moves no
+the reduced outline, whose banks end 4.94 um inside its east edge, moves no
 macro. Rows enter a pin channel only within 30 um of its mouth, which the tap
 distance allows, and the hold buffers of the SRAM inputs are placed there.
 
 8.3 Central band
 ----------------
 
-The band between the rows is 78 um high. Logic follows the data flow from east
+The band between the rows is 80.16 um high. Logic follows the data flow from east
 to west: the channel write interface at the east edge, the bank mux and Gram
 engine in the middle of the bank span, and the solver, mapper, airtime and
 tracker towards the west, where the scheduler ports, the result buffer and the
@@ -618,17 +618,17 @@ layers on the moved edge.
 =====  ====  ===============================================  ===========================  ========
 Edge   Pins  Interfaces                                       Span                         Layers
 =====  ====  ===============================================  ===========================  ========
-West   122   candidates (north end), clk_core, rst_core_n,    y 44.0 to 118.0 um           M4, M6
+West   122   candidates (north end), clk_core, rst_core_n,    y 44.0 to 120.16 um          M4, M6
              scan, results (south end)
-East   142   channel write                                    y 44.0 to 118.0 um           M4, M6
-North  289   transmit bus in                                  x 60.75 to 206.55 um         M5, M7
-North  83    register port, clk_reg, rst_reg_n, clk_tx,       x 11.85 to 58.75 um          M5, M7
+East   142   channel write                                    y 44.0 to 120.16 um          M4, M6
+North  289   transmit bus in                                  x 61.56 to 209.30 um         M5, M7
+North  83    register port, clk_reg, rst_reg_n, clk_tx,       x 14.88 to 59.56 um          M5, M7
              rst_tx_n
-South  289   transmit bus out, at the x of its input bit      x 60.75 to 206.55 um         M5, M7
+South  289   transmit bus out, at the x of its input bit      x 61.56 to 209.30 um         M5, M7
 =====  ====  ===============================================  ===========================  ========
 
 The transmit bus spans 25% to 85% of the base width, and no pin lies on the
-eastern tenth of the north and south edges (east of 218.7 um).
+eastern tenth of the north and south edges (east of 221.62 um).
 
 9. Power grid and clocking
 ==========================
@@ -693,7 +693,7 @@ scan_en drives the clock gates' test enables and gets a buffer tree.
 ==================
 
 After the base block closes, the east edge moves in by 4% of the width, to
-233.28 um. The reduced flow starts from the base's stitched netlist, which stays
+236.41 um. The reduced flow starts from the base's stitched netlist, which stays
 frozen, and swaps and stitches nothing. North, south and west pins keep their
 coordinates, east pins keep their order and layers, and cells and macros may
 move. The same scripts build both outlines, with the east edge as a setting.

@@ -5,10 +5,13 @@
 include = "signoff/opah_grp.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/opah_grp.v"
-def   = "build/final/opah_grp.def"
-gds   = "build/final/opah_grp.gds"
+synth = "$build/synth/opah_grp.v"
+def   = "$build/final/opah_grp.def"
+gds   = "$build/final/opah_grp.gds"
 
 # --------------------------------------------------------------
 # Modes
