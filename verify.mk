@@ -10,7 +10,7 @@ EQUIV_DIR  = $(BUILD)/equiv
 MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_128x64.sv \
                tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: bench mutants coverage equiv scan_shift scan_shift_bad reset_sim reset_sim_bad ci
+.PHONY: bench mutants bench_ci coverage equiv scan_shift scan_shift_bad reset_sim reset_sim_bad ci
 
 # --------------------------------------------------------------
 # RTL bench through the sign-off command
@@ -20,6 +20,10 @@ bench:
 
 mutants:
 	$(SIGNOFF_CMD) --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+
+# Bench, coverage and mutants in one run, as CI has them since RTL freeze
+bench_ci:
+	$(SIGNOFF_CMD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench_ci
 
 coverage:
 	$(SIGNOFF_CMD) --only lock,design,bench,coverage --out $(BUILD)/signoff_coverage
@@ -72,7 +76,7 @@ reset_sim_bad: $(SIM_DIR)/cells.v
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
-CI_STEPS = mutants place equiv early check check_bad
+CI_STEPS = bench_ci place equiv early check check_bad
 
 ci:
 	@passed=0; failed=0; \

@@ -58,7 +58,7 @@ SETUP_MARGIN_PS ?= 0
 # Clock tree
 # --------------------------------------------------------------
 # Clock wires are priced on the layer that carries most of the tree
-# above the leaves (routed: M6 1,689 um, M7 1,043, M5 557, M4 408)
+# above the leaves (routed: M6 1,687 um, M7 954, M5 481, M4 364)
 CLOCK_RC_LAYER  ?= M6
 TRUNK_BUFFER    ?= BUFx16f_ASAP7_75t_R
 CTS_MAX_SKEW_PS ?= 20
