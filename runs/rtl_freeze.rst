@@ -42,3 +42,10 @@ Reduced outline                246.24 x 0.96 = 236.39, to the site grid:
 The synthesized area alone would give a core of 38,216 um2. The placed
 area is used because the scan flip-flops and the repair buffers are part
 of the frozen netlist that every later stage starts from.
+
+One RTL change followed the freeze, at commit 71de5f5, with its reason
+from the whole sign-off: the crossings check found the raw core reset
+reaching functional flip-flops because synthesis had folded the reset
+synchronizers' scan bypass into the gates behind it. The bypass is now
+two kept cells. The synthesized netlist grew to 42,695 cells and the
+placed area to 6,951.4 um2 (0.2%), so the outline was kept.
