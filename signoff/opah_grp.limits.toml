@@ -121,3 +121,13 @@ max    = 10600
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 256
+
+# --------------------------------------------------------------
+# Outline at RTL freeze
+# --------------------------------------------------------------
+
+# 246.24 x 164.16 um: 50% utilization of the frozen cell and macro
+# area, east-west 1.5 times north-south; the reduced block is smaller
+[[goal]]
+figure = "die_area_um2"
+max    = 40423
