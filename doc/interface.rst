@@ -28,9 +28,11 @@ Other clocks        clk_tx, rst_tx_n, clk_reg, rst_reg_n                   4    
 Scan                scan_en, scan_mode, scan_in[7:0], scan_out[7:0]        18    each      50%     west
 ==================  =====================================================  ====  ========  ======  =====
 
-Every valid, ready and acknowledge output is low while its domain's reset is
-asserted, from the moment it asserts. In functional use scan_mode and scan_en
-are held low.
+Every valid, ready and acknowledge output is low while its domain is in reset,
+after edge 2 of the reset's assertion until after edge 2 of its release, where
+edge 1 is the rising edge at which the block takes the new level of the pin
+(section 2.2 of the specification). These outputs change only after a rising edge of their port's
+clock. In functional use scan_mode and scan_en are held low.
 
 2. Protocols
 ============
@@ -50,8 +52,17 @@ which is single-port. A candidate that arrives at an empty queue passes its
 input register without a queue read. The
 result port offers result words in the order of the candidates, and the
 best-group word of a batch right after the result word of its last
-candidate. A stalled result port fills the 256-word result buffer and then
-stops the engine. Queued candidates then wait, and none is lost.
+candidate. The result buffer is a single-port memory, read into two holding
+registers, the port's output word and one spare, with a read latency of one
+cycle. A word is read in each cycle in which the buffer holds an unread word,
+no result word is written, and at most one of the output word, the spare and a
+read in flight is occupied, or the output word leaves in that cycle. With
+sch_res_ready held high the words held therefore leave at one word in each
+clk_core cycle, less one cycle for each result word written, and a word written
+into an empty buffer is offered in the third cycle after its write. After a
+stall the spare word follows the next transfer with no gap. A stalled result
+port fills the 256-word result buffer and then stops the engine. Queued
+candidates then wait, and none is lost.
 
 2.2 Channel write
 -----------------
@@ -81,7 +92,9 @@ performs the access in clk_core and raises reg_ack, with reg_rdata valid for a
 read. The master drops reg_req, and the block then drops reg_ack. The master
 keeps address, write enable and data stable while reg_req is high, and raises
 reg_req again only after reg_ack has fallen. reg_rdata holds its value until the
-next read.
+next read. The acknowledge falls within five clk_reg cycles after reg_req
+falls, because the core ends an access before it drops its done level and
+performs each access once while reg_req stays high.
 
 3. Registers
 ============
@@ -152,12 +165,18 @@ mapper                                      stage. Candidates whose results arri
                                             one whole set (section 5.3 of the specification).
 Shadow threshold write while a commit is    Not possible: the commit is acknowledged only after the
 pending                                     copy, and the master makes one access at a time.
-Channel word still waiting when rst_core_n  The word is dropped and never written; the sender writes it
-asserts                                     again after the reset.
+Last channel word accepted before edge 3   The word can be dropped and never written; the sender writes
+of rst_core_n                               it again after the reset.
+Candidate without a result taken by edge 2  The candidate is lost with the queue and pipeline and gives no
+of rst_core_n                               result; the scheduler offers it again after the reset.
+Transmit word taken at edge 1 or 2 of       The word is lost with the stage valid bits.
+rst_tx_n
 Register access during rst_core_n           No acknowledge while the core is in reset. A request still
                                             high when the reset ends is then performed.
-Register access overlapping a reset         Performed once, twice or not at all; the master repeats it
-                                            after both resets end (section 2.2 of the specification).
+Register access overlapping a reset         Performed once, twice or not at all. The master keeps reg_req
+                                            low until both resets have ended and reg_ack has been low for
+                                            8 clk_reg cycles, then repeats it (section 2.2 of the
+                                            specification).
 Candidate offered with the queue full       sch_cand_ready is low; the candidate waits.
 Result buffer full                          The engine stops before the next candidate; no word is lost.
 A batch of only invalid or singular         Result words with their flags, then a best-group word with

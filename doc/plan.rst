@@ -67,13 +67,17 @@ other clocks.
 2.2 Resets
 ----------
 
-Each clock domain has its own active-low reset. A reset asserts asynchronously
-and is released through a two-stage synchronizer. Functional registers take the
-synchronized reset synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. The synchronizer output also gates every valid, ready and
-acknowledge output of its domain, so that no port accepts or offers a transfer
-while the logic behind it is in reset, from the moment the reset asserts. Every
-clock gate is enabled while its domain is in reset.
+Each clock domain has its own active-low reset. The pin is sampled by a
+two-stage synchronizer at every rising edge of the domain's clock, with no
+asynchronous clear, so both the assertion and the release of the reset are
+synchronous. The synchronized level resets the functional registers
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. It
+also gates every valid, ready and acknowledge output of the domain, so that no
+port accepts or offers a transfer while the logic behind it is in reset. Each of
+these outputs is timed on the clock of the reset that gates it (section 1 of the
+interface), so it changes only after a rising edge of that clock, on a
+register-to-output path within the output budget. Every clock gate is enabled
+while its domain is in reset.
 
 The effect of each reset alone is given in the following table.
 
@@ -88,17 +92,75 @@ rst_tx_n      both transmit stage valid bits                                   s
 rst_reg_n     register-port acknowledge and the clk_reg side of the port       all core state
 ============  ===============================================================  ===========================
 
-Each reset must be held low for at least 4 cycles of its own clock, and must
-be asserted while its clock runs or before the clock starts. Release is
-synchronized in the block, so the first transfer after a reset can take place
-in the third rising edge of the domain's clock after the reset pin rises. A
-reset of one domain does not disturb the others, with two exceptions at the
+Edges are counted from the rising edge at which the first synchronizer stage
+takes the new level of the pin, called edge 1 below. That is the first edge at
+which the pin meets the setup time, or the edge before it when the pin changes
+inside that edge's setup and hold window. A sender that drives the pin from a
+register of the same clock knows edge 1 exactly, and any other sender counts
+from the edge before the first edge that meets setup.
+
+The edges of a reset are given in the following table.
+
+=============================================  ======================================================
+Event                                          Rising edge of the domain's clock
+=============================================  ======================================================
+Pin falls, first taken low                     edge 1
+Domain in reset: handshake outputs low         after edge 2, and until the release
+Functional registers cleared                   edge 3, the first edge that sees the synchronized reset
+Pin rises, first taken high                    edge 1 of the release
+Domain out of reset: outputs ungated           after edge 2 of the release
+First transfer on a port                       edge 3 of the release
+=============================================  ======================================================
+
+Until the domain is in reset, its outputs keep their functional values, so
+transfers at edges 1 and 2 of the assertion complete on the port. What the
+block holds at edge 3 is then cleared with the rest of the domain's state, and
+the senders give it again after the reset:
+
+- every candidate whose result word the scheduler has not taken by edge 2,
+  including candidates accepted at edges 1 and 2, gives no result;
+- the last channel word accepted before edge 3 can be dropped unwritten, since
+  the port holds one word, which waits up to four cycles for its macro
+  (section 2.2 of the interface); every earlier word has been written;
+- transmit words taken at edges 1 and 2 are lost with the stage valid bits.
+
+Results and best-group words taken by the scheduler at edges 1 and 2 are
+valid.
+
+Each reset must be held low for at least 4 cycles of its own clock. The
+functional registers need one edge of the synchronized reset, because every
+valid bit, state and pointer has a synchronous reset of its own and every
+register without one sits behind a valid bit. Two more edges are kept for the
+pass markers of the Gram engine, which are two registers behind the operand
+pass flag when GRAM_LANES is below 8 (at 8 lanes there is a single pass). The
+two synchronizer stages delay the reset by two edges but do not shorten it. A
+pin edge inside a sampling window can take one edge off the reset, so a pin
+held low for N cycles gives the registers at least N - 1 edges of reset, and
+N = 4 gives three. The register port's far side is not covered by the reset
+length but by the master's rule below.
+
+The pin takes effect only at rising edges of its clock. With the clock stopped,
+the domain stays as it is, and its neighbour on each port, which runs on the
+same clock, is stopped too. At power-up the flip-flops start at random values,
+so the outputs of a domain can show any value until edge 2 of its first reset.
+The pin must therefore be low when the clock starts, the clock must run for at
+least 4 cycles with the pin low, and the neighbours on each port must leave
+reset no earlier than the block, so that they never sample those values.
+
+A reset of one domain does not disturb the others, with two exceptions at the
 register port, which spans clk_core and clk_reg. A register access that
 overlaps rst_core_n or rst_reg_n may be performed once, twice or not at all,
-and its acknowledge can fall before the request does. The master must repeat
-such an access after both resets have ended. Because rst_core_n clears the
+and its acknowledge can fall before the request does. After any reset that
+meets an access, the master must keep reg_req low until both resets have ended
+and reg_ack has been low for 8 clk_reg cycles, and only then repeat the access.
+A core that leaves reset while the request is still synchronized high performs
+the access again and raises done once more, and the acknowledge of that
+repetition rises and falls within those 8 cycles. Because rst_core_n clears the
 held low word of the user table, the repeated access of a user-table entry
-starts again from its low word.
+starts again from its low word. rst_reg_n does not clear the request's fields
+(reg_we, reg_addr and reg_wdata as registered), which load only while no
+request is held, so that a core just out of its own reset never captures them
+in the middle of a clear.
 
 2.3 Modes
 ---------
@@ -110,8 +172,11 @@ synchronizers and nothing else, so ``scan_en`` stays a timed input and its
 buffer tree is checked. Clock gates are ASAP7 ICG cells in a wrapper, with
 their test enable driven by ``scan_en``. The resets are held inactive while
 scan_en is high, and change only with scan_en low, so that a reset reaching an
-output through the bypass never races a shift edge. The scan shift simulation
-asserts this.
+output through the bypass never races a shift edge. At scan exit the reset
+switches from the pin back to the synchronizer, which follows the pin two edges
+late, so each reset pin must be steady for at least 3 rising edges of its
+running clock before scan_mode falls. The scan shift simulation asserts both
+rules.
 
 3. Data formats
 ===============
@@ -295,7 +360,10 @@ the remaining index set R and updates the entries a_ij with i >= j in R.
 
 Each sum of two products is formed exactly before the shift. The step computes
 the Schur complement a_ij - a_ip a_pj / a_pp, in which every entry stays
-within the range of the original matrix.
+within the range of the original matrix. Because the matrix is positive
+semi-definite, |a_ip|^2 <= a_ii a_pp, so |u_i| <= sqrt(a_ii * 2^15) < 2^16 with
+a_ii < 2^17. The rounding of steps 4 to 6 and of INVSQRT moves this by a few
+units at most, so the saturation of step 4, at 2^17, is never reached.
 
 4.4 Solver
 ----------
@@ -671,7 +739,8 @@ clock's mean arrival.
 
 There are eight chains, stitched by location after global placement, as given
 in the following table. No chain mixes clocks, so no lockup latch is needed.
-The reset synchronizer flip-flops are not scanned, and no chain ends on a
+The reset synchronizer flip-flops are not scanned, so that they keep sampling
+the pin during shift and hold its level at scan exit, and no chain ends on a
 synchronizer's first stage. Every ASAP7 scan flip-flop has only an inverted
 output, so each stage inverts the shifted data.
 
