@@ -81,10 +81,10 @@ port_budget clk_core 0.50 {scan_en scan_mode}
 # --------------------------------------------------------------
 # Asynchronous inputs
 # --------------------------------------------------------------
-# Each reset asserts asynchronously and is released through its
-# own synchronizer, so it is bounded to one core period and has
-# no hold check. The bound ends at registers because the gated
-# handshake outputs carry output delays longer than the bound.
+# Each reset pin is sampled only by the first stage of its own
+# synchronizer, so it is bounded to one core period and has no
+# hold check. With scan_mode at 0 the bypass blocks every other
+# path from the pin.
 set resets [get_ports {rst_core_n rst_tx_n rst_reg_n}]
 set_max_delay $core_period -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets

@@ -4,17 +4,24 @@
 # Every positive-edge DFFHQN becomes the SDFH of its size and
 # flavor, under the same name, with SE on scan_en. SI stays open
 # until the chains are stitched after global placement. The reset
-# synchronizers use asynchronous-clear flops, which have no scan
-# twin and stay as they are.
+# synchronizer stages stay plain flops outside the chains, so that
+# they keep sampling the reset pins during shift.
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
+set kept_pattern {^u_rst_(core|tx|reg)\.stage[12]}
+
 set swapped 0
+set kept    0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size flavor]} continue
+    if {[regexp $kept_pattern [$inst getName]]} {
+        incr kept
+        continue
+    }
 
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
     set name [$inst getName]
@@ -30,6 +37,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF(H|L)Q}]]
-puts "scan_swap: $swapped flops swapped, $left plain flops left"
+set left [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF(H|L)Q}]] - $kept}]
+puts "scan_swap: $swapped flops swapped, $kept synchronizer stages kept, $left other plain flops left"
 if {$left} { error "scan_swap: $left plain flops have no scan twin" }
+if {$kept != 6} { error "scan_swap: $kept reset synchronizer stages found, 6 expected" }

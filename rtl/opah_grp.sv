@@ -47,6 +47,9 @@ module opah_grp (
   logic                  core_rst_n;
   logic                  tx_rst_n;
   logic                  reg_rst_n;
+  logic                  core_gate_n;
+  logic                  tx_gate_n;
+  logic                  reg_gate_n;
 
   logic                  cand_ready;
   logic                  res_valid;
@@ -168,33 +171,35 @@ module opah_grp (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_rst_n),
+    .gate_n    (core_gate_n)
   );
 
   reset_sync u_rst_tx (
     .clk       (clk_tx),
     .rst_in_n  (rst_tx_n),
     .scan_mode (scan_mode),
-    .rst_out_n (tx_rst_n)
+    .rst_out_n (tx_rst_n),
+    .gate_n    (tx_gate_n)
   );
 
   reset_sync u_rst_reg (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
     .scan_mode (scan_mode),
-    .rst_out_n (reg_rst_n)
+    .rst_out_n (reg_rst_n),
+    .gate_n    (reg_gate_n)
   );
 
   // ------------------------------------------------------------
   // Port handshakes, held off in reset
   // ------------------------------------------------------------
 
-  // The synchronizer output falls with the reset pin, so these outputs drop before any clock edge
-  assign sch_cand_ready = cand_ready & core_rst_n;
-  assign sch_res_valid  = res_valid & core_rst_n;
-  assign chw_ready      = chw_ready_raw & core_rst_n;
-  assign reg_ack        = reg_ack_raw & reg_rst_n;
-  assign txb_out_valid  = txb_valid_raw & tx_rst_n;
+  assign sch_cand_ready = cand_ready & core_gate_n;
+  assign sch_res_valid  = res_valid & core_gate_n;
+  assign chw_ready      = chw_ready_raw & core_gate_n;
+  assign reg_ack        = reg_ack_raw & reg_gate_n;
+  assign txb_out_valid  = txb_valid_raw & tx_gate_n;
 
   // Chains are stitched in the layout
   assign scan_out = 8'd0;

@@ -85,13 +85,10 @@ module reg_if (
   end
 
   // The fields are held from the rise of req_in until a cycle after its fall, which
-  // is later than the synchronized request can still be high in clk_core.
+  // is later than the synchronized request can still be high in clk_core. They
+  // have no reset, so that rst_reg_n never changes them under a core capture.
   always_ff @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
-      we_in    <= 1'b0;
-      addr_in  <= 12'd0;
-      wdata_in <= 32'd0;
-    end else if (!req_in) begin
+    if (!req_in) begin
       we_in    <= reg_we;
       addr_in  <= reg_addr;
       wdata_in <= reg_wdata;

@@ -49,3 +49,18 @@ reaching functional flip-flops because synthesis had folded the reset
 synchronizers' scan bypass into the gates behind it. The bypass is now
 two kept cells. The synthesized netlist grew to 42,695 cells and the
 placed area to 6,951.4 um2 (0.2%), so the outline was kept.
+
+A second RTL change followed, with its reasons from the design review
+(DR-19 and DR-22 in the design review document). Each reset synchronizer
+now samples the pin in two plain flip-flops with no asynchronous clear, so
+that the handshake outputs change only after a rising edge of their own
+clock. The synchronizer has a second kept AO22 cell for the output gates,
+because with a single output the path from the second stage through the
+reset's fanout to chw_ready was the worst of the synthesized netlist
+(-136 ps at synthesis, by fan-out wires). The register port's request
+fields (we_in, addr_in, wdata_in) lost their reset, so that rst_reg_n
+never changes them under a capture by a core just out of its own reset.
+The stages stay plain flip-flops outside the scan chains. The synthesized
+netlist has 42,648 cells and 7,459 registers (build of this change,
+synthesis log).
+

@@ -76,10 +76,10 @@ from   = ["u_reg.read_data"]
 reason = "held stable in clk_core while done is high; captured after the synchronized done"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through each domain's reset synchronizer"
+reason = "each reset pin is sampled by two plain flip-flops of its own clock, with no asynchronous clear, so assertion and release are both synchronous"
 
 [[crossing]]
 scheme = "other"
