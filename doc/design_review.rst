@@ -156,40 +156,40 @@ in the following table in the same form.
    * - DR-20
      - A channel word accepted at one of the two edges before edge 1 can still be waiting for its macro after edge 3 and is then dropped, but the sender's rule and the outcomes table count only words given from edge 1 on as lost. The sender does not write it again, and the kept channel memory holds the old vector. In the same way every candidate whose result was not taken by edge 2 is lost, not only those given after the pin fell.
      - serious
-     - Open. Either the sender's rule adds the last channel word accepted before edge 1 (the port holds one word) and every candidate without a result taken by edge 2, or the held word keeps its pending flag through the reset and is written at edge 4, when the reset has stopped the engine's reads. The second also writes a random word at power-up, which the four-state simulation must allow.
+     - The senders' rule of specification section 2.2 now names what is lost: the last channel word accepted before edge 3 (the port holds one word), every candidate without a result taken by edge 2, and transmit words taken at edges 1 and 2. The outcomes table of the interface matches. The design is unchanged.
      - test=reset_core with a word accepted one or two edges before edge 1 into a bank or the SNR memory under read, checked through later results, and with candidates queued before edge 1 that give no result. Not built yet.
    * - DR-21
      - rst_core_n alone for 4 cycles during the acknowledge of a register access fails. The reset clears done, the core leaves reset while req_in is still high and performs the access again, and this done raises reg_ack after the master has seen it rise and fall. The master's next access, even the repeat that the specification asks for after both resets, takes that acknowledge with the previous read data, and later accesses can stay one acknowledge behind. A simulation of the register interface with the planned synchronizer reproduces it. The bench does not see it, because its master waits for 8 quiet clk_reg cycles, which the specification does not require.
      - serious
-     - Open. The specification can require the master, after any reset that meets an access, to keep reg_req low until both resets have ended and reg_ack has been low for 8 clk_reg cycles, and only then repeat the access. The same simulation is clean with that rule. Holding rst_core_n for 4 clk_reg cycles also cleared it there, but only for a master that drops reg_req in the cycle after the acknowledge.
+     - Specification section 2.2 now requires the master, after any reset that meets an access, to keep reg_req low until both resets have ended and reg_ack has been low for 8 clk_reg cycles, and only then repeat the access. The review's simulation is clean with that rule.
      - test=reset_hs with a 4-cycle rst_core_n at every clk_core cycle of the handshake and a master that starts its next access as soon as reg_ack falls, each read checked against the access it acknowledges. Not built yet.
    * - DR-22
      - rst_reg_n clears we_in, addr_in and wdata_in at the edge at which it clears req_in, although the core takes them as held until a clk_reg cycle after req_in falls. When rst_core_n ends shortly before the register domain's first reset edge, the core sees the request still high and captures the fields within a core period of their clear, inside the crossing bound. The capture can mix old and cleared bits and perform an access nobody requested, for example a write into a user table entry, which no reset restores. Once, twice or not at all does not cover this case, and it fails with the planned change. An RTL sweep of the offset between the two pins puts the capture less than 1 ns after the clear at some offsets.
      - serious
-     - Take the reset off the three field registers. They load only while req_in is low, so they then stay stable for a clk_reg cycle after the reset clears req_in, as after a normal fall, and the core sees the request low within that cycle.
+     - The reset is taken off the three field registers (an RTL change after freeze, listed in the RTL freeze record). They load only while req_in is low, so they stay stable for a clk_reg cycle after the reset clears req_in, as after a normal fall, and the core sees the request low within that cycle.
      - test=reset_hs with rst_reg_n and a 4-cycle rst_core_n at offsets swept over a pending write, every register and user table entry read back, and the crossing check of the fields run with the reset included. Not built yet.
    * - DR-23
      - The 4-cycle minimum is derived from the Gram engine's pass markers and from time for the far side of the register port to drop its levels. The pass markers exist only below GRAM_LANES = 8, and at 8 lanes every register without a reset sits behind a valid bit that the first reset edge clears. Three clk_core edges (2.8 ns) are shorter than one clk_reg period, so rst_core_n gives the register side no time at all (DR-21).
      - minor
-     - Derive the minimum from one edge that clears every valid bit, two more that settle the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window. State that the register port is covered by the master's rule and not by the reset length.
+     - Specification section 2.2 now derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that the register port is covered by the master's rule and not by the reset length.
      - Gate-level reset simulation with 4-cycle pulses of each pin from random flip-flop values, followed by traffic with no spurious result or transfer. Not built yet.
    * - DR-24
      - Edge 1 is the first edge at which the pin meets setup, but a pin that falls inside the window of the edge before is taken there at random. Every event of the edge table then comes one edge early, only the transfer at edge 1 completes, and a word given at the edge before edge 1 is lost. The plan counts lost words from the edge at which the pin fell and the outcomes table from the edge at which it is sampled low, and the interface document puts the gating at the second edge after that sampling edge, which reads as edge 3.
      - minor
-     - Define edge 1 as the edge at which the first stage takes the new level, which is the first edge meeting setup or the one before it, and use that edge and "after edge 2" in both documents. A sender that drives the pin from a register of the same clock knows edge 1 exactly, and any other sender counts from the edge before.
+     - Edge 1 is now the edge at which the first stage takes the new level, the first edge meeting setup or the one before it, in both documents, with "after edge 2" for the gating. A sender that drives the pin from a register of the same clock knows edge 1 exactly, and any other sender counts from the edge before.
      - Bench runs with the first stage modelled to take a pin that changes near an edge at that edge or the next. Not built yet.
    * - DR-25
      - The stages are kept out of the chains by their names in the flop swap, and the chain check fails when a stage is scanned, stitched or missing. Nothing checks that each first stage drives only its second stage, which is what keeps a metastable level away from the functional logic. A buffer or a second load on a first stage's output, from fanout repair or an RTL edit, would pass every check.
      - minor
-     - Add to the synchronizer check that the output net of each first stage has one load, the D pin of its second stage, and that each second stage drives only its bypass cell.
+     - The sign-off's crossing check now takes each reset pin as a synchroniser, whose structure rule is that every stage but the last feeds the next flip-flop and nothing else; the project's chain check also holds the first stage to one load.
      - The synchronizer check on the synthesized and the routed netlist, seen to fail on a netlist with a second load on a first stage. Not built yet.
    * - DR-26
      - At scan exit the reset switches from the pin to the second stage, which follows the pin two edges late. A pin changed less than two edges before scan_mode falls, or with its clock stopped, gives a different level after the exit, which is a short reset or a missed one. The specification gives no rule for the pins at scan exit. Its rule that resets stay inactive in shift is stricter than needed, because the reset acts only on the functional data input and a reset held steady cannot disturb the chains.
      - minor
-     - Require each reset pin to be steady for at least 3 edges of its running clock before scan_mode falls, and allow a reset held steady through a shift. The scan shift simulation asserts both.
+     - Specification section 2.3 now requires each reset pin to be steady for at least 3 rising edges of its running clock before scan_mode falls. The rule that resets stay inactive while scan_en is high is kept, because the shift-mode multicycle path from the resets to the handshake outputs rests on it.
      - Scan shift simulation with a pin changed one and two edges before scan_mode falls, and with each reset held low through a shift. Not built yet.
    * - DR-27
      - The register port promises that reg_ack falls within four clk_reg cycles after reg_req falls. From the edge that samples the fall, the crossing, the two core synchronizer stages and the done register take up to about 3.9 ns, and the crossing back up to 0.94 ns more, which leaves about 0.2 ns of the 5 ns clk_reg period before the done synchronizer. An arrival inside that stage's window makes it five cycles.
      - minor
-     - State five clk_reg cycles, or derive four with its margin from the crossing bound.
+     - The interface now states five clk_reg cycles.
      - test=regport measuring the cycles from the fall of reg_req to the fall of reg_ack, with a random extra cycle modelled in each synchronizer. Not built yet.

@@ -61,6 +61,6 @@ reset's fanout to chw_ready was the worst of the synthesized netlist
 fields (we_in, addr_in, wdata_in) lost their reset, so that rst_reg_n
 never changes them under a capture by a core just out of its own reset.
 The stages stay plain flip-flops outside the scan chains. The synthesized
-netlist has 42,648 cells and 7,459 registers (build of this change,
-synthesis log).
+netlist has 42,516 cells and 7,459 registers (synthesis of commit
+ad659be).
 
