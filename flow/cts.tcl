@@ -118,9 +118,9 @@ set_propagated_clock [all_clocks]
 # Each pair of facing macros shares a pin channel, and one buffer
 # in the channel drives both clock pins. The channel buffers of a
 # row hang on a row buffer at the trunk, which taps the clock ahead
-# of the trunk buffer, so that the macros lead the mean register
-# arrival at the fast corner by about SRAM_CLOCK_LEAD_PS. The lead
-# pays the 50 ps hold of the SRAM inputs.
+# of or behind the trunk buffer, so that the macros lead the mean
+# register arrival at the fast corner by about SRAM_CLOCK_LEAD_PS.
+# The lead pays the 50 ps hold of the SRAM inputs.
 set ::clock_tree_built 1
 set buffer_master [[ord::get_db] findMaster $env(SRAM_CLOCK_BUFFER)]
 
@@ -150,13 +150,14 @@ proc clock_buffer {name location input} {
     return $buffer
 }
 
-# Row buffers at the trunk, on the net into the trunk buffer
-set feed [[$trunk findITerm A] getNet]
+# Row buffers at the trunk. Both start behind the trunk buffer,
+# since a row buffer ahead of it loads the trunk's input net and
+# delays every register while the other row is timed.
 set row_x [ord::microns_to_dbu $trunk_x]
 set inset [ord::microns_to_dbu 2.0]
 set row_buffers [dict create \
-    north [clock_buffer sram_clock_north [list $row_x [expr {$band_top - $inset}]] $feed] \
-    south [clock_buffer sram_clock_south [list $row_x [expr {$band_bottom + $inset}]] $feed]]
+    north [clock_buffer sram_clock_north [list $row_x [expr {$band_top - $inset}]] [[$trunk findITerm Y] getNet]] \
+    south [clock_buffer sram_clock_south [list $row_x [expr {$band_bottom + $inset}]] [[$trunk findITerm Y] getNet]]]
 
 # Channels between facing macros. The buffer stands in the
 # channel as near the clock pins as the channel rows reach: at the
@@ -199,8 +200,7 @@ global_connect
 detailed_placement
 
 # Arrivals from global routes; placement estimates read long
-# clock wires slower. A row that leads the aim by more than the
-# trunk buffer's delay moves behind the trunk buffer.
+# clock wires slower.
 proc sram_leads {} {
     global channels register_mean
     global_route
@@ -214,19 +214,42 @@ proc sram_leads {} {
     return $leads
 }
 
-set trunk_delay [expr {[fast_arrival [get_pins [$trunk getName]/Y]] - [fast_arrival [get_pins [$trunk getName]/A]]}]
-dict for {row leads} [sram_leads] {
-    set mean_lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
-    puts [format "cts: %s SRAMs lead by %.1f ps ahead of the trunk buffer (%.1f ps)" $row $mean_lead $trunk_delay]
-    if {$mean_lead - $env(SRAM_CLOCK_LEAD_PS) > $trunk_delay} {
-        set input [[dict get $row_buffers $row] findITerm A]
-        $input disconnect
-        $input connect [[$trunk findITerm Y] getNet]
+# Row taps and drives
+# Behind the trunk buffer a row leads about 30 ps less than ahead
+# of it, and the aim can lie between the two taps. A weaker row
+# buffer is slower on the long row net, so each row is timed on
+# both taps with each cell below. The row keeps the pair whose
+# least lead is nearest the aim, because the channel with the
+# least lead sets the hold of the row's SRAM inputs.
+set row_cells [list $env(SRAM_CLOCK_BUFFER) BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R]
+set taps [dict create "ahead of" [[$trunk findITerm A] getNet] behind [[$trunk findITerm Y] getNet]]
+set row_choice {}
+dict for {row buffer} $row_buffers {
+    set best {}
+    dict for {tap net} $taps {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        foreach cell $row_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set lead [tcl::mathfunc::min {*}[dict get [sram_leads] $row]]
+            puts [format "cts: %s SRAMs lead by at least %.1f ps %s the trunk buffer through %s" $row $lead $tap $cell]
+            if {![llength $best] || abs($lead - $env(SRAM_CLOCK_LEAD_PS)) < abs([lindex $best 0] - $env(SRAM_CLOCK_LEAD_PS))} {
+                set best [list $lead $tap $cell]
+            }
+        }
     }
+    lassign $best lead tap cell
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [dict get $taps $tap]
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    dict set row_choice $row "$tap the trunk buffer through $cell"
 }
 sram_leads
 set sram_report [open $out/sram_clocks.txt w]
 puts $sram_report [format "# clk_core register mean %.1f ps at the fast corner" $register_mean]
+dict for {row choice} $row_choice {
+    puts $sram_report "# $row row $choice"
+}
 puts $sram_report [format "%-16s %10s %8s  %s" buffer arrival_ps lead_ps macros]
 foreach buffer $sram_buffers channel $channels {
     set arrival [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]
