@@ -10,7 +10,8 @@ EQUIV_DIR  = $(BUILD)/equiv
 MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram7_128x64.sv \
                tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: bench mutants bench_ci coverage equiv scan_shift scan_shift_bad reset_sim reset_sim_bad ci
+.PHONY: bench mutants bench_ci coverage equiv scan_shift scan_shift_bad scan_shift_stage_bad reset_sim reset_sim_bad reset_sim_pin_bad \
+        chain_sync chain_sync_bad ci
 
 # --------------------------------------------------------------
 # RTL bench through the sign-off command
@@ -50,7 +51,7 @@ $(SCAN_DIR)/scan_shift_tb.sv: $(SIM_CHAINS) scripts/scan_shift_tb.py
 scan_shift: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
 	$(NETLIST_SIM) --top scan_shift_tb $< $(SIM_NETLIST) $(SIM_DIR)/cells.v $(MACRO_MODELS) \
 	  > $(SCAN_DIR)/scan_shift.log 2>&1 || { tail -12 $(SCAN_DIR)/scan_shift.log; exit 1; }
-	@grep -E "chain lengths|SCAN PASS" $(SCAN_DIR)/scan_shift.log
+	@grep -E "chain lengths|after reset:|scan exit:|SCAN PASS" $(SCAN_DIR)/scan_shift.log | sort -u
 
 # A chain with one scan input tied low must fail the shift check.
 scan_shift_bad: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
@@ -58,6 +59,14 @@ scan_shift_bad: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
 	@if $(NETLIST_SIM) --top scan_shift_tb $< $(SCAN_DIR)/broken.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
 	    > $(SCAN_DIR)/scan_shift_bad.log 2>&1; then echo "scan_shift_bad: the broken chain passed"; exit 1; \
 	  else grep "SCAN FAIL" $(SCAN_DIR)/scan_shift_bad.log; echo "scan_shift_bad: failed as it must"; fi
+
+# A second synchronizer stage that stops sampling must fail the scan
+# exit check, which sees the stage through the gated outputs.
+scan_shift_stage_bad: $(SCAN_DIR)/scan_shift_tb.sv $(SIM_DIR)/cells.v
+	python3 scripts/tie_pin.py $(SIM_NETLIST) $(SCAN_DIR)/stage_tied.v u_rst_core.stage2 D 0
+	@if $(NETLIST_SIM) --top scan_shift_tb $< $(SCAN_DIR)/stage_tied.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	    > $(SCAN_DIR)/scan_shift_stage_bad.log 2>&1; then echo "scan_shift_stage_bad: the stuck stage passed"; exit 1; \
+	  else grep -m 1 "SCAN FAIL" $(SCAN_DIR)/scan_shift_stage_bad.log; echo "scan_shift_stage_bad: failed as it must"; fi
 
 reset_sim: $(SIM_DIR)/cells.v
 	mkdir -p $(SCAN_DIR)
@@ -72,6 +81,41 @@ reset_sim_bad: $(SIM_DIR)/cells.v
 	@if $(NETLIST_SIM) --top gate_reset_tb tb/gate_reset_tb.sv $(SCAN_DIR)/cut.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
 	    > $(SCAN_DIR)/reset_sim_bad.log 2>&1; then echo "reset_sim_bad: the floating output passed"; exit 1; \
 	  else grep "RESET FAIL" $(SCAN_DIR)/reset_sim_bad.log; echo "reset_sim_bad: failed as it must"; fi
+
+# A ready output gated by the raw reset pin must fail the edge checks.
+reset_sim_pin_bad: $(SIM_DIR)/cells.v
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/gate_with_pin.py $(SIM_NETLIST) $(SCAN_DIR)/pin_gated.v sch_cand_ready rst_core_n
+	@if $(NETLIST_SIM) --top gate_reset_tb tb/gate_reset_tb.sv $(SCAN_DIR)/pin_gated.v $(SIM_DIR)/cells.v $(MACRO_MODELS) \
+	    > $(SCAN_DIR)/reset_sim_pin_bad.log 2>&1; then echo "reset_sim_pin_bad: the pin-gated output passed"; exit 1; \
+	  else grep -m 2 "changed away" $(SCAN_DIR)/reset_sim_pin_bad.log; grep "RESET FAIL" $(SCAN_DIR)/reset_sim_pin_bad.log; \
+	  echo "reset_sim_pin_bad: failed as it must"; fi
+
+# --------------------------------------------------------------
+# Reset synchronizer stages out of the scan chains
+# --------------------------------------------------------------
+CHAIN_DIR = $(BUILD)/chain
+
+chain_sync:
+	python3 scripts/chain_sync_check.py $(SIM_CHAINS) $(SIM_NETLIST)
+
+# Each case must fail: a chain list naming a stage, scanned and missing
+# stages in a small netlist, and a second load on a first stage.
+chain_sync_bad:
+	mkdir -p $(CHAIN_DIR)
+	python3 scripts/add_load.py $(SIM_NETLIST) $(CHAIN_DIR)/loaded.v u_rst_tx.stage1
+	@status=0; \
+	for run in "tests/cases/sync_chain_bad.txt $(SIM_NETLIST)|is in chain" \
+	           "tests/cases/sync_chain_bad.txt tests/cases/sync_netlist_bad.v|is a scan flip-flop" \
+	           "tests/cases/sync_chain_bad.txt tests/cases/sync_netlist_bad.v|expected two stages" \
+	           "$(SIM_CHAINS) $(CHAIN_DIR)/loaded.v|expected one"; do \
+	  inputs=$${run%%|*}; message=$${run#*|}; \
+	  if python3 scripts/chain_sync_check.py $$inputs > $(CHAIN_DIR)/bad.log 2>&1; then \
+	    echo "chain_sync_bad: $$inputs passed"; status=1; \
+	  elif grep -q "$$message" $(CHAIN_DIR)/bad.log; then grep -m 1 "$$message" $(CHAIN_DIR)/bad.log; \
+	  else echo "chain_sync_bad: $$inputs failed without \"$$message\""; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "chain_sync_bad: every case failed as it must"
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -102,7 +146,7 @@ readme_image: $(FINAL_DEF)
 # --------------------------------------------------------------
 FINAL_SIM = SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v SIM_CHAINS=$(PLACE_DIR)/chains.txt
 
-scan_shift_final reset_sim_final: %_final: $(FINAL_DEF)
+scan_shift_final reset_sim_final chain_sync_final: %_final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory $* $(FINAL_SIM)
 
 scan_shift_final_bad: $(FINAL_DEF)
