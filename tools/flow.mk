@@ -31,8 +31,12 @@ SDC_FAULTS = STA-0(349|354|363|366|471)\]|not found\.|does nothing
 # Sign-off
 # --------------------------------------------------------------
 EARLY_CMD   = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml --early
-SIGNOFF_JOBS = 8
-SIGN_CMD     = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS)
+SIGNOFF_JOBS  = 12
+SIGNOFF_FLAGS ?=
+SIGN_CMD      = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+RED_SIGN_CMD  = $(SIGN_TOOL) run signoff/$(DESIGN_TOP)_reduced.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+RELEASE_CMD   = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release
+RED_RELEASE_CMD = $(SIGN_TOOL) run signoff/$(DESIGN_TOP)_reduced.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release
 
 # --------------------------------------------------------------
 # GDS merge
