@@ -32,9 +32,9 @@ LEF_FILES  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor
 
 export DESIGN_TOP PLATFORM_DIR THREADS SYNTH_FLAVORS SYNTH_EFFORT SYNTH_DONT_USE
 export CELL_AREA_UM2 CORE_UTIL_PCT CORE_ASPECT EAST_CUT_PCT EAST_CLEAR_PCT PIN_CHANNEL_UM PAIR_GAP_UM
-export SNR_IN_ROW_MIN_UM MACRO_HALO_UM CHANNEL_ROWS_UM TAP_DISTANCE_UM
+export SNR_IN_ROW_MIN_UM MACRO_HALO_UM CHANNEL_ROWS_UM TAP_DISTANCE_UM FLOORPLAN_HOOK
 export PDN_M5_PITCH_UM PDN_M6_PITCH_UM PDN_M7_WIDTH_UM PDN_M7_PITCH_UM PDN_M7_OFFSET_UM
-export PLACE_DENSITY TXB_STRIP_UM SCAN_CHAINS MAX_FANOUT SETUP_MARGIN_PS SIGNAL_LAYERS CLOCK_LAYERS
+export PLACE_DENSITY TXB_STRIP_UM SCAN_CHAINS SCAN_STITCH MAX_FANOUT SETUP_MARGIN_PS SIGNAL_LAYERS CLOCK_LAYERS
 export CLOCK_RC_LAYER TRUNK_BUFFER CTS_MAX_SKEW_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_BUFFER HOLD_MARGIN_PS
 export PORT_WINDOW_PCT PORT_WINDOW_PS PORT_BUFFER
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FUNC_SDC SHIFT_SDC MACRO_LIBS
@@ -52,8 +52,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt \
-        cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff \
+.PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt check_constraints_bad \
+        cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff release \
         clean FORCE
 
 all: place early image check
@@ -110,7 +110,7 @@ place: $(PLACE_DEF)
 
 $(PLACE_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) constraints/opah_grp_crossings.sdc $(PLACE_SCRIPTS),\
-	  $(PLACE_DENSITY) $(TXB_STRIP_UM) $(SCAN_CHAINS) $(MAX_FANOUT) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	  $(PLACE_DENSITY) $(TXB_STRIP_UM) $(SCAN_CHAINS) $(SCAN_STITCH) $(MAX_FANOUT) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(PLACE_DEF): $(FLOORPLAN_DB) $(PLACE_DIR)/inputs.sha256
 	$(LAYOUT_CMD) $(PLACE_DIR)/place.log flow/place.tcl > /dev/null 2>&1 || \
@@ -130,6 +130,16 @@ check_bad: $(PLACE_DEF)
 	@if CHECK_SETTINGS=tests/cases/bad_floorplan_settings.mk $(LAYOUT_CMD) $(PLACE_DIR)/check_bad.log \
 	    scripts/check_floorplan.tcl; then echo "check_bad: the bad case passed"; exit 1; \
 	  else echo "check_bad: the bad case failed as it must"; fi
+
+# Without the bound on the reset pins, the first synchronizer stages
+# are unconstrained endpoints: the constraint check must fail.
+check_constraints_bad: $(PLACE_DEF)
+	grep -v "^set_max_delay .* -from \$$resets" $(FUNC_SDC) > $(PLACE_DIR)/func_no_reset_bound.sdc
+	@if CHECK_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb CHECK_SDC=$(PLACE_DIR)/func_no_reset_bound.sdc \
+	    CHECK_REPORT=$(PLACE_DIR)/check_setup_bad.rpt $(LAYOUT_CMD) $(PLACE_DIR)/check_constraints_bad.log \
+	    scripts/check_constraints.tcl > /dev/null 2>&1; then echo "check_constraints_bad: the bad case passed"; exit 1; \
+	  else grep -A4 "unconstrained endpoints" $(PLACE_DIR)/check_setup_bad.rpt; \
+	  echo "check_constraints_bad: failed as it must"; fi
 
 early: $(PLACE_DEF)
 	$(EARLY_CMD) $(PLACE_DEF) --out $(EARLY_DIR)
@@ -228,15 +238,36 @@ checks_bad: $(FINAL_DEF)
 signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
-# The whole sign-off, then the project's own checks on the final
-# netlist; a miss of either fails unless signoff/pending lists it.
+# Both blocks to GDS with their views, then the whole sign-off of
+# each and the project's own checks on its final netlist; a miss of
+# either fails unless signoff/pending lists it.
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
+             chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
              checks:checks checks_bad:checks_bad
+RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:reduced_scan_shift_bad \
+             reduced_reset_sim:reduced_reset_sim reduced_reset_sim_bad:reduced_reset_sim_bad \
+             reduced_chain_sync:reduced_chain_sync reduced_checks:reduced_checks \
+             reduced_checks_bad:reduced_checks_bad
 
 signoff: $(FINAL_GDS)
-	@status=0; $(SIGN_CMD) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory reduced
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced
+	@status=0; \
+	$(SIGN_CMD) --out $(BUILD)/signoff || status=1; \
 	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	$(RED_SIGN_CMD) --out $(RED_DIR)/signoff || status=1; \
+	bash scripts/own_checks.sh $(RED_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# The release bars of both configurations on the blocks that the
+# whole sign-off judged
+release: $(FINAL_GDS)
+	$(MAKE) --no-print-directory reduced
+	@status=0; \
+	$(RELEASE_CMD) --out $(BUILD)/release || status=1; \
+	$(RED_RELEASE_CMD) --out $(RED_DIR)/release || status=1; \
 	exit $$status
 
 clean:
@@ -246,3 +277,7 @@ FORCE:
 
 # Bench, equivalence, scan and reset checks, CI
 include verify.mk
+include reduced.mk
+
+# Hand-off views
+include views.mk

@@ -58,15 +58,38 @@ proc check_supplies {{grid 1}} {
 }
 
 # No unconstrained endpoint and no unclocked register; constraints
-# that match nothing are caught in the log by the make rule
+# that match nothing are caught in the log by the make rule. An
+# endpoint that only a maximum delay constrains, such as the first
+# stage of a reset synchronizer, is listed by check_setup but timed.
 proc check_constraints {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
     set channel [open $report]
-    set text [string trim [read $channel]]
+    set lines [split [string trim [read $channel]] "\n"]
     close $channel
-    if {$text ne ""} {
-        puts $text
+
+    set gaps {}
+    set path_delay {}
+    set section ""
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {[string match "Warning:*" $name] || [string match "Error:*" $name]} {
+            set section [expr {[string match "Warning: There are * unconstrained endpoints." $name] ? "endpoints" : "other"}]
+            lappend gaps $name
+            continue
+        }
+        set timed 0
+        if {$section eq "endpoints" && ![catch {get_pins $name} pins] && [llength $pins] == 1} {
+            set timed [llength [find_timing_paths -to $pins -path_delay max]]
+        }
+        if {$timed} { lappend path_delay $name } else { lappend gaps $name }
+    }
+    # The header line alone is no gap when every endpoint under it is timed
+    set gaps [lsearch -all -inline -not -glob $gaps "Warning: There are * unconstrained endpoints."]
+
+    if {[llength $gaps]} {
+        puts [join $gaps "\n"]
         error "check_constraints: constraint gaps, see $report"
     }
-    puts "check_constraints: every endpoint constrained and clocked"
+    puts "check_constraints: every endpoint constrained and clocked, [llength $path_delay] by a maximum delay alone: $path_delay"
 }

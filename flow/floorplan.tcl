@@ -6,6 +6,11 @@ source flow/libs.tcl
 read_verilog $env(NETLIST)
 link_design $env(DESIGN_TOP)
 
+# Tool settings that the design keeps for the later stages
+if {[info exists env(FLOORPLAN_HOOK)] && $env(FLOORPLAN_HOOK) ne ""} {
+    source $env(FLOORPLAN_HOOK)
+}
+
 set block [ord::get_db_block]
 set out   $env(FLOORPLAN_DIR)
 
@@ -70,7 +75,10 @@ source flow/pins.tcl
 # --------------------------------------------------------------
 # Scan flops
 # --------------------------------------------------------------
-source flow/scan_swap.tcl
+# A netlist stitched before (SCAN_STITCH 0) holds its scan flops.
+if {$env(SCAN_STITCH)} {
+    source flow/scan_swap.tcl
+}
 global_connect
 
 # --------------------------------------------------------------

@@ -19,7 +19,13 @@ set_max_fanout $env(MAX_FANOUT) [current_design]
 source flow/guides.tcl
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
-source flow/scan_stitch.tcl
+# A netlist stitched before keeps its chains and their order; they
+# are traced and listed as the stitch lists its own.
+if {$env(SCAN_STITCH)} {
+    source flow/scan_stitch.tcl
+} else {
+    source flow/scan_chains.tcl
+}
 
 # --------------------------------------------------------------
 # Checks

@@ -34,6 +34,8 @@ MACRO_HALO_UM   ?= 1.0
 # Channel rows kept within this distance of the channel mouth
 CHANNEL_ROWS_UM ?= 30
 TAP_DISTANCE_UM ?= 25
+# Tool script sourced after linking, whose settings the design keeps
+FLOORPLAN_HOOK  ?=
 
 # --------------------------------------------------------------
 # Power grid
@@ -51,6 +53,9 @@ PLACE_DENSITY   ?= 0.62
 # Height of the strips that hold the two transmit stages
 TXB_STRIP_UM    ?= 6
 SCAN_CHAINS     ?= 8
+# 0 for a netlist swapped and stitched before: the floorplan swaps
+# nothing, and placement keeps its chains and their order
+SCAN_STITCH     ?= 1
 MAX_FANOUT      ?= 24
 SETUP_MARGIN_PS ?= 0
 
