@@ -79,12 +79,12 @@
       "+test=mixed",
       "+test=chanwrite",
       "+test=regport",
+      "+test=resport",
       "+test=reset_core",
       "+test=reset_txreg",
       "+test=reset_all",
       "+test=reset_hs",
-      "+test=txb",
-      "+test=model",
+      "+test=reset_start +verilator+rand+reset+2",
       "+test=solver"
     ]
   },

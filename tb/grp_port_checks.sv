@@ -27,7 +27,7 @@ module grp_port_checks (
 
   function automatic void fail(string what);
     failures++;
-    $display("CHECK FAIL %0t ns: %s", $realtime, what);
+    $display("CHECK FAIL %0t: %s", $realtime, what);
   endfunction
 
   // ==========================================================
@@ -70,6 +70,26 @@ module grp_port_checks (
   assert property (ack_after_request)       else fail("reg_ack rose without reg_req");
   assert property (ack_falls_after_request) else fail("reg_ack fell while reg_req was high");
   assert property (rdata_held)              else fail("reg_rdata changed outside a read");
+
+  // reg_ack falls within five clk_reg cycles after reg_req falls, so the sixth edge that takes
+  // reg_req low sees it low, wherever in the cycle the request fell
+  int req_low_edges = 0;
+  int ack_fall_max  = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_req) begin
+      req_low_edges = 0;
+    end
+    else if (req_low_edges < 1000) begin
+      req_low_edges++;
+      if (reg_quiet && reg_ack) begin
+        if (req_low_edges > ack_fall_max)
+          ack_fall_max = req_low_edges;
+        if (req_low_edges == 6)
+          fail("reg_ack still high five clk_reg cycles after reg_req fell");
+      end
+    end
+  end
 
   // ==========================================================
   // Known values after reset

@@ -78,13 +78,16 @@ module opah_grp_tb;
   );
 
   // Expected reset synchronizer state of each domain
-  bit core_s1   = 1'b0;
-  bit core_live = 1'b0;
-  bit tx_s1     = 1'b0;
-  bit tx_live   = 1'b0;
-  bit reg_s1    = 1'b0;
-  bit reg_live  = 1'b0;
-  bit reg_quiet = 1'b0;
+  bit core_s1    = 1'b0;
+  bit core_live  = 1'b0;
+  bit core_known = 1'b0;
+  bit tx_s1      = 1'b0;
+  bit tx_live    = 1'b0;
+  bit tx_known   = 1'b0;
+  bit reg_s1     = 1'b0;
+  bit reg_live   = 1'b0;
+  bit reg_known  = 1'b0;
+  bit reg_quiet  = 1'b0;
 
   grp_port_checks checks (
     .clk_core       (clk_core),
@@ -169,38 +172,80 @@ module opah_grp_tb;
   // Reset synchronizer models
   // ==========================================================
 
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_s1   <= 1'b0;
-      core_live <= 1'b0;
-    end
-    else begin
-      core_s1   <= 1'b1;
-      core_live <= core_s1;
-    end
+  // Both stages sample the pin at every edge, so the model holds the block's value from the
+  // second edge on, whatever the flip-flops held at power-up
+  int core_sync_edges = 0;
+  int tx_sync_edges   = 0;
+  int reg_sync_edges  = 0;
+
+  always @(posedge clk_core) begin
+    core_s1   <= rst_core_n;
+    core_live <= core_s1;
+    if (core_sync_edges < 2)
+      core_sync_edges++;
+    core_known <= core_sync_edges == 2;
   end
 
-  always @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
-      tx_s1   <= 1'b0;
-      tx_live <= 1'b0;
-    end
-    else begin
-      tx_s1   <= 1'b1;
-      tx_live <= tx_s1;
-    end
+  always @(posedge clk_tx) begin
+    tx_s1   <= rst_tx_n;
+    tx_live <= tx_s1;
+    if (tx_sync_edges < 2)
+      tx_sync_edges++;
+    tx_known <= tx_sync_edges == 2;
   end
 
-  always @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
-      reg_s1   <= 1'b0;
-      reg_live <= 1'b0;
-    end
-    else begin
-      reg_s1   <= 1'b1;
-      reg_live <= reg_s1;
-    end
+  always @(posedge clk_reg) begin
+    reg_s1   <= rst_reg_n;
+    reg_live <= reg_s1;
+    if (reg_sync_edges < 2)
+      reg_sync_edges++;
+    reg_known <= reg_sync_edges == 2;
   end
+
+  // Edges that have taken the pin low since it fell, 1 at edge 1
+  int core_low_edge = 0;
+  int tx_low_edge   = 0;
+  int reg_low_edge  = 0;
+
+  // Time of the last rising edge of each clock and the period seen
+  realtime core_edge_time   = -1.0;
+  realtime tx_edge_time     = -1.0;
+  realtime reg_edge_time    = -1.0;
+  realtime core_seen_period = 0.0;
+  realtime tx_seen_period   = 0.0;
+  realtime reg_seen_period  = 0.0;
+
+  always @(posedge clk_core) begin
+    if (core_edge_time >= 0.0)
+      core_seen_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge clk_tx) begin
+    if (tx_edge_time >= 0.0)
+      tx_seen_period = $realtime - tx_edge_time;
+    tx_edge_time = $realtime;
+  end
+
+  always @(posedge clk_reg) begin
+    if (reg_edge_time >= 0.0)
+      reg_seen_period = $realtime - reg_edge_time;
+    reg_edge_time = $realtime;
+  end
+
+  // A pin is never moved within 5 ps of an edge of its clock, where the block could take the
+  // level at either edge
+  function automatic bit near_edge(realtime last, realtime period);
+    if (last < 0.0 || period <= 0.0)
+      return 1'b0;
+    return ($realtime - last < 0.005) || (last + period - $realtime < 0.005);
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(core_edge_time, core_seen_period) || near_edge(tx_edge_time, tx_seen_period) ||
+           near_edge(reg_edge_time, reg_seen_period))
+      #0.011;
+  endtask
 
   // ==========================================================
   // Shadow state of the memories and registers
@@ -209,6 +254,13 @@ module opah_grp_tb;
   logic [127:0] chan_mem  [128][16];
   logic [7:0]   snr_mem   [128][16];
   logic [127:0] chan_plan [128][16];
+
+  // Older contents where a core reset may have dropped the last channel word
+  logic [127:0] chan_alt    [128][16];
+  bit           chan_alt_on [128][16];
+  logic [7:0]   snr_alt     [128][16];
+  bit           snr_alt_on  [128][16];
+
   logic [63:0]  utab_model [128];
   bit           utab_known [128];
   thresholds_t  shadow_model;
@@ -235,9 +287,13 @@ module opah_grp_tb;
 
   initial begin
     foreach (chan_mem[u, s]) begin
-      chan_mem[u][s]  = '0;
-      chan_plan[u][s] = '0;
-      snr_mem[u][s]   = '0;
+      chan_mem[u][s]    = '0;
+      chan_plan[u][s]   = '0;
+      snr_mem[u][s]     = '0;
+      chan_alt[u][s]    = '0;
+      chan_alt_on[u][s] = 1'b0;
+      snr_alt[u][s]     = '0;
+      snr_alt_on[u][s]  = 1'b0;
     end
     foreach (utab_model[u]) begin
       utab_model[u] = '0;
@@ -262,6 +318,9 @@ module opah_grp_tb;
     logic [33:0] cand;
     detail_t     detail;
     snr_t        snr;
+    bit          has_alt;
+    detail_t     alt_detail;
+    snr_t        alt_snr;
     realtime     accept_time;
     longint      accept_cycle;
   } item_t;
@@ -275,6 +334,7 @@ module opah_grp_tb;
   longint results_seen   = 0;
   longint best_seen      = 0;
   longint matched_new    = 0;
+  longint alt_outcome [2] = '{0, 0};
   longint matched_late_entry = 0;
   longint entry_choices  = 0;
   longint first_accept   = -1;
@@ -296,21 +356,29 @@ module opah_grp_tb;
   function automatic void accept_candidate(logic [33:0] cand);
     item_t it;
     vectors_t vec;
+    vectors_t alt_vec;
     bit [3:0] en;
     logic [6:0] u;
 
+    it.has_alt = 1'b0;
     for (int k = 0; k < 4; k++) begin
       u     = grp_model::user_of(cand, k);
       en[k] = enabled(u);
       for (int s = 0; s < 16; s++) begin
-        vec[k][s]    = chan_mem[u][s];
-        it.snr[k][s] = snr_mem[u][s];
+        vec[k][s]        = chan_mem[u][s];
+        it.snr[k][s]     = snr_mem[u][s];
+        alt_vec[k][s]    = chan_alt_on[u][s] ? chan_alt[u][s] : chan_mem[u][s];
+        it.alt_snr[k][s] = snr_alt_on[u][s] ? snr_alt[u][s] : snr_mem[u][s];
+        if (k < grp_model::users_of(cand) && (chan_alt_on[u][s] || snr_alt_on[u][s]))
+          it.has_alt = 1'b1;
       end
     end
     it.cand         = cand;
     it.accept_time  = $realtime;
     it.accept_cycle = core_cycle;
     grp_model::candidate_losses(cand, en, vec, it.detail);
+    if (it.has_alt)
+      grp_model::candidate_losses(cand, en, alt_vec, it.alt_detail);
     items.push_back(it);
     accept_log.push_back(cand);
     if (first_accept < 0)
@@ -398,33 +466,43 @@ module opah_grp_tb;
     used       = -1;
     first_word = 'x;
     alts       = "";
-    for (int s = set_lo; s < thr_sets.size(); s++) begin
-      if (s != set_lo && thr_sets[s].req >= $realtime)
-        continue;
-      for (int c = 0; c < count[0] * count[1] * count[2] * count[3]; c++) begin
-        pick[0] = c % count[0];
-        pick[1] = (c / count[0]) % count[1];
-        pick[2] = (c / (count[0] * count[1])) % count[2];
-        pick[3] = (c / (count[0] * count[1] * count[2])) % count[3];
-        entry[0] = opts0[pick[0]];
-        entry[1] = opts1[pick[1]];
-        entry[2] = (n > 2) ? opts2[pick[2]] : 64'h0;
-        entry[3] = (n > 3) ? opts3[pick[3]] : 64'h0;
-        d = it.detail;
-        grp_model::candidate_rate(it.cand, it.snr, entry, thr_sets[s].value, d);
-        if (c == 0 && s == set_lo)
-          first_word = d.word;
-        if (alts.len() < 400)
-          alts = {alts, $sformatf(" %h", d.word)};
-        if (!matched && d.word === word) begin
-          matched = 1'b1;
-          used    = s;
-          if (c != 0)
-            matched_late_entry++;
+    for (int a = 0; a < (it.has_alt ? 2 : 1) && !matched; a++) begin
+      for (int s = set_lo; s < thr_sets.size(); s++) begin
+        if (s != set_lo && thr_sets[s].req >= $realtime)
+          continue;
+        for (int c = 0; c < count[0] * count[1] * count[2] * count[3]; c++) begin
+          pick[0] = c % count[0];
+          pick[1] = (c / count[0]) % count[1];
+          pick[2] = (c / (count[0] * count[1])) % count[2];
+          pick[3] = (c / (count[0] * count[1] * count[2])) % count[3];
+          entry[0] = opts0[pick[0]];
+          entry[1] = opts1[pick[1]];
+          entry[2] = (n > 2) ? opts2[pick[2]] : 64'h0;
+          entry[3] = (n > 3) ? opts3[pick[3]] : 64'h0;
+          if (a == 0) begin
+            d = it.detail;
+            grp_model::candidate_rate(it.cand, it.snr, entry, thr_sets[s].value, d);
+          end
+          else begin
+            d = it.alt_detail;
+            grp_model::candidate_rate(it.cand, it.alt_snr, entry, thr_sets[s].value, d);
+          end
+          if (c == 0 && s == set_lo && a == 0)
+            first_word = d.word;
+          if (alts.len() < 400)
+            alts = {alts, $sformatf(" %h", d.word)};
+          if (!matched && d.word === word) begin
+            matched = 1'b1;
+            used    = s;
+            if (c != 0)
+              matched_late_entry++;
+            if (it.has_alt)
+              alt_outcome[a]++;
+          end
         end
+        if (matched)
+          break;
       end
-      if (matched)
-        break;
     end
 
     if (!matched) begin
@@ -503,7 +581,10 @@ module opah_grp_tb;
       end
     end
 
-    case (res_mode)
+    // the scheduler leaves its own reset no earlier than the block
+    if (!core_known)
+      sch_res_ready <= 1'b0;
+    else case (res_mode)
       RES_READY:  sch_res_ready <= 1'b1;
       RES_STALL:  sch_res_ready <= 1'b0;
       RES_RANDOM: sch_res_ready <= junk.chance(res_percent);
@@ -528,37 +609,64 @@ module opah_grp_tb;
   // Core domain monitor
   // ==========================================================
 
-  int     core_reset_edges  = 0;
-  bit     core_after_reset  = 1'b1;
   int     reset_epoch       = 0;
   longint chw_low_cycles    = 0;
   longint cand_stall_cycles = 0;
   int     cand_low_run      = 0;
 
+  // In reset from power-up until the first release
+  bit     core_in_reset     = 1'b1;
+  longint core_resets       = 0;
+
+  // Transfers at edges 1 to 3 of the latest assertion of rst_core_n
+  int     edge_cand [4];
+  int     edge_res  [4];
+  int     edge_chw  [4];
+
   // Last accepted channel word until it is seen written
   bit           chw_pending      = 1'b0;
   logic [11:0]  chw_pending_addr = '0;
   logic [127:0] chw_pending_old  = '0;
-  bit           chw_ready_cycle  = 1'b1;
-  longint       chw_dropped      = 0;
+  longint       chw_unsure       = 0;
+  longint       chw_unsure_early = 0;
+  longint       chw_accept_cycle = 0;
+  longint       core_fall_cycle  = 0;
 
   bit trace = 1'b0;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    if (rst_core_n) begin
+      core_low_edge = 0;
+    end
+    else begin
+      if (core_low_edge == 0) begin
+        core_fall_cycle = core_cycle;
+        foreach (edge_cand[k]) begin
+          edge_cand[k] = 0;
+          edge_res[k]  = 0;
+          edge_chw[k]  = 0;
+        end
+      end
+      core_low_edge++;
+    end
     if (trace)
       $display("TRACE %0d: cand %b/%b res %b/%b chw %b/%b outstanding %0d", core_cycle, sch_cand_valid,
                sch_cand_ready, sch_res_valid, sch_res_ready, chw_valid, chw_ready, items.size());
 
-    // outputs gated while the domain is in reset
-    if (!core_live) begin
+    // outputs are undefined until edge 2 of the first reset
+    if (core_known && !core_live) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        enter_core_reset();
+      end
       if (sch_cand_ready !== 1'b0 || sch_res_valid !== 1'b0 || chw_ready !== 1'b0)
         error($sformatf("core outputs not low in reset: ready %b valid %b chw_ready %b",
                         sch_cand_ready, sch_res_valid, chw_ready));
     end
-    else begin
-      if (core_after_reset) begin
-        core_after_reset = 1'b0;
+    else if (core_known) begin
+      if (core_in_reset) begin
+        core_in_reset = 1'b0;
         if (sch_cand_ready !== 1'b1 || chw_ready !== 1'b1 || sch_res_valid !== 1'b0)
           error($sformatf("first cycle after core reset: cand_ready %b chw_ready %b res_valid %b",
                           sch_cand_ready, chw_ready, sch_res_valid));
@@ -581,6 +689,12 @@ module opah_grp_tb;
         cand_low_run = 0;
       end
 
+      if (core_low_edge >= 1 && core_low_edge <= 3) begin
+        edge_res[core_low_edge]  += int'(sch_res_valid && sch_res_ready);
+        edge_cand[core_low_edge] += int'(sch_cand_valid && sch_cand_ready);
+        edge_chw[core_low_edge]  += int'(chw_valid && chw_ready);
+      end
+
       if (sch_res_valid && sch_res_ready)
         take_result(sch_res_data);
       if (sch_cand_valid && sch_cand_ready) begin
@@ -595,65 +709,63 @@ module opah_grp_tb;
         chw_accepted++;
         chw_pending      = 1'b1;
         chw_pending_addr = chw_addr;
+        chw_accept_cycle = core_cycle;
         if (!chw_addr[11]) begin
           chw_pending_old = chan_mem[chw_addr[10:4]][chw_addr[3:0]];
-          chan_mem[chw_addr[10:4]][chw_addr[3:0]] = chw_data;
+          chan_mem[chw_addr[10:4]][chw_addr[3:0]]    = chw_data;
+          chan_alt_on[chw_addr[10:4]][chw_addr[3:0]] = 1'b0;
         end
         else begin
           for (int i = 0; i < 8; i++) begin
             chw_pending_old[8*i +: 8] = snr_mem[chw_addr[10:4]][8 * chw_addr[3] + i];
-            snr_mem[chw_addr[10:4]][8 * chw_addr[3] + i] = chw_data[8*i +: 8];
+            snr_mem[chw_addr[10:4]][8 * chw_addr[3] + i]    = chw_data[8*i +: 8];
+            snr_alt_on[chw_addr[10:4]][8 * chw_addr[3] + i] = 1'b0;
           end
         end
       end
     end
   end
 
-  // Outputs change only at clock edges; inputs move at the falling edge
-  logic [66:0] core_snap      = '0;
-  bit          core_snap_ok   = 1'b0;
-  int          core_snap_edges = 0;
-
-  always @(posedge clk_core) begin
-    #0.01;
-    chw_ready_cycle = chw_ready;
-  end
-
-  always @(posedge clk_core) begin
-    if (core_snap_ok && core_snap_edges == core_reset_edges &&
-        {sch_cand_ready, sch_res_valid, chw_ready, sch_res_data} !== core_snap)
+  // Outputs change only after a rising edge of their own clock, also when a reset asserts
+  always @(sch_cand_ready or sch_res_valid or chw_ready or sch_res_data)
+    if (core_edge_time >= 0.0 && $realtime != core_edge_time)
       error("core output changed between clock edges");
-    #(core_period * 0.2);
-    core_snap       = {sch_cand_ready, sch_res_valid, chw_ready, sch_res_data};
-    core_snap_edges = core_reset_edges;
-    core_snap_ok    = 1'b1;
-  end
+
+  always @(txb_out_valid or txb_out_data)
+    if (tx_edge_time >= 0.0 && $realtime != tx_edge_time)
+      error("transmit output changed between clock edges");
+
+  always @(reg_ack or reg_rdata)
+    if (reg_edge_time >= 0.0 && $realtime != reg_edge_time)
+      error("register output changed between clock edges");
 
   // ==========================================================
   // Reset bookkeeping
   // ==========================================================
 
-  // A word still waiting for its macro is dropped by the reset. A word whose write edge the
-  // reset meets may go either way, so such writes only target users that no candidate names.
-  function automatic void drop_waiting_word();
-    if (chw_pending && !chw_ready_cycle) begin
-      chw_dropped++;
+  // At edge 3 the core clears what it holds. The last channel word accepted before it may still
+  // be waiting for its macro and can be lost, so candidates that read its target match either
+  // content.
+  function automatic void enter_core_reset();
+    logic [6:0] u;
+    if (chw_pending) begin
+      chw_unsure++;
+      if (chw_accept_cycle < core_fall_cycle)
+        chw_unsure_early++;
+      u = chw_pending_addr[10:4];
       if (!chw_pending_addr[11]) begin
-        chan_mem[chw_pending_addr[10:4]][chw_pending_addr[3:0]] = chw_pending_old;
+        chan_alt[u][chw_pending_addr[3:0]]    = chw_pending_old;
+        chan_alt_on[u][chw_pending_addr[3:0]] = 1'b1;
       end
       else begin
-        for (int i = 0; i < 8; i++)
-          snr_mem[chw_pending_addr[10:4]][8 * chw_pending_addr[3] + i] = chw_pending_old[8*i +: 8];
+        for (int i = 0; i < 8; i++) begin
+          snr_alt[u][8 * chw_pending_addr[3] + i]    = chw_pending_old[8*i +: 8];
+          snr_alt_on[u][8 * chw_pending_addr[3] + i] = 1'b1;
+        end
       end
     end
     chw_pending = 1'b0;
-  endfunction
-
-  always @(negedge rst_core_n) begin
-    drop_waiting_word();
-    core_reset_edges++;
-    reset_epoch++;
-    core_after_reset = 1'b1;
+    core_resets++;
     flush_scoreboard();
     shadow_model = THRESH_RESET;
     active_model = THRESH_RESET;
@@ -662,41 +774,13 @@ module opah_grp_tb;
     held_low = '0;
     thr_sets.push_back('{THRESH_RESET, $realtime, $realtime});
     thr_used = thr_sets.size() - 1;
-    #0.002;
-    if (sch_cand_ready !== 1'b0 || sch_res_valid !== 1'b0 || chw_ready !== 1'b0)
-      error("core outputs not low right after rst_core_n asserted");
-  end
+  endfunction
 
-  always @(posedge rst_core_n)
-    core_reset_edges++;
-
-  int      tx_reset_edges  = 0;
-  bit      tx_after_reset  = 1'b1;
-  int      reg_reset_edges = 0;
-  bit      reg_after_reset = 1'b1;
-
-  always @(negedge rst_tx_n) begin
-    tx_reset_edges++;
-    tx_after_reset = 1'b1;
-    #0.002;
-    if (txb_out_valid !== 1'b0)
-      error("txb_out_valid not low right after rst_tx_n asserted");
-  end
-
-  always @(posedge rst_tx_n)
-    tx_reset_edges++;
-
-  always @(negedge rst_reg_n) begin
-    reg_reset_edges++;
-    reg_after_reset = 1'b1;
+  always @(negedge rst_core_n)
     reset_epoch++;
-    #0.002;
-    if (reg_ack !== 1'b0)
-      error("reg_ack not low right after rst_reg_n asserted");
-  end
 
-  always @(posedge rst_reg_n)
-    reg_reset_edges++;
+  always @(negedge rst_reg_n)
+    reset_epoch++;
 
   // Port settles after a core or register reset
   initial begin
@@ -726,19 +810,31 @@ module opah_grp_tb;
   logic [287:0] tx_d2 = '0;
   bit           tx_data_known = 1'b0;
   longint       tx_words      = 0;
-  logic [288:0] tx_snap       = '0;
-  bit           tx_snap_ok    = 1'b0;
-  int           tx_snap_edges = 0;
+  bit           tx_in_reset   = 1'b1;
+  int           edge_tx [4];
 
+  // The stage valid bits take the synchronized reset, so the model clears them at every edge
+  // at which its own second stage is low
   always @(posedge clk_tx) begin
-    if (!tx_live) begin
+    if (rst_tx_n) begin
+      tx_low_edge = 0;
+    end
+    else begin
+      if (tx_low_edge == 0)
+        foreach (edge_tx[k])
+          edge_tx[k] = 0;
+      tx_low_edge++;
+    end
+
+    if (tx_known && !tx_live) begin
+      tx_in_reset   = 1'b1;
       tx_data_known = 1'b0;
       if (txb_out_valid !== 1'b0)
         error("txb_out_valid not low in reset");
     end
-    else begin
-      if (tx_after_reset) begin
-        tx_after_reset = 1'b0;
+    else if (tx_known) begin
+      if (tx_in_reset) begin
+        tx_in_reset = 1'b0;
         if (txb_out_valid !== 1'b0)
           error("txb_out_valid high in the first cycle after reset");
       end
@@ -746,6 +842,8 @@ module opah_grp_tb;
         error($sformatf("txb_out_valid %b, expected %b", txb_out_valid, tx_v2));
       if (txb_out_valid === 1'b1) begin
         tx_words++;
+        if (tx_low_edge >= 1 && tx_low_edge <= 3)
+          edge_tx[tx_low_edge]++;
         if (txb_out_data !== tx_d2)
           error("txb_out_data differs from the word two cycles earlier");
         tx_data_known = 1'b1;
@@ -763,45 +861,61 @@ module opah_grp_tb;
       tx_d1 <= txb_in_data;
   end
 
-  always @(negedge rst_tx_n)
-    tx_data_known = 1'b0;
-
-  always @(posedge clk_tx) begin
-    if (tx_snap_ok && tx_snap_edges == tx_reset_edges && {txb_out_valid, txb_out_data} !== tx_snap)
-      error("transmit output changed between clock edges");
-    #(tx_period * 0.2);
-    tx_snap       = {txb_out_valid, txb_out_data};
-    tx_snap_edges = tx_reset_edges;
-    tx_snap_ok    = 1'b1;
-  end
-
   // ==========================================================
   // Register domain monitor
   // ==========================================================
 
-  logic [32:0] reg_snap       = '0;
-  bit          reg_snap_ok    = 1'b0;
-  int          reg_snap_edges = 0;
+  bit reg_in_reset = 1'b1;
+  int edge_ack [4];
+
+  // Edges from the first that takes reg_req high to the first that sees reg_ack high
+  int req_edges    = 0;
+  int ack_edges    = 0;
+  int ack_lat_min  = 1000;
+  int ack_lat_max  = 0;
 
   always @(posedge clk_reg) begin
-    if (!reg_live) begin
+    if (rst_reg_n) begin
+      reg_low_edge = 0;
+    end
+    else begin
+      if (reg_low_edge == 0)
+        foreach (edge_ack[k])
+          edge_ack[k] = 0;
+      reg_low_edge++;
+    end
+
+    if (reg_known && !reg_live) begin
+      reg_in_reset = 1'b1;
       if (reg_ack !== 1'b0)
         error("reg_ack not low in reset");
     end
-    else if (reg_after_reset) begin
-      reg_after_reset = 1'b0;
-      if (reg_ack !== 1'b0)
-        error("reg_ack high in the first cycle after reset");
+    else if (reg_known) begin
+      if (reg_in_reset) begin
+        reg_in_reset = 1'b0;
+        if (reg_ack !== 1'b0)
+          error("reg_ack high in the first cycle after reset");
+      end
+      if (reg_low_edge >= 1 && reg_low_edge <= 3 && reg_ack)
+        edge_ack[reg_low_edge]++;
     end
-  end
 
-  always @(posedge clk_reg) begin
-    if (reg_snap_ok && reg_snap_edges == reg_reset_edges && {reg_ack, reg_rdata} !== reg_snap)
-      error("register output changed between clock edges");
-    #(reg_period * 0.2);
-    reg_snap       = {reg_ack, reg_rdata};
-    reg_snap_edges = reg_reset_edges;
-    reg_snap_ok    = 1'b1;
+    if (reg_ack && req_edges > 0 && ack_edges == 0) begin
+      ack_edges = req_edges;
+      if (reg_quiet && rst_core_n && rst_reg_n) begin
+        if (ack_edges < ack_lat_min)
+          ack_lat_min = ack_edges;
+        if (ack_edges > ack_lat_max)
+          ack_lat_max = ack_edges;
+      end
+    end
+    if (reg_req) begin
+      req_edges++;
+    end
+    else begin
+      req_edges = 0;
+      ack_edges = 0;
+    end
   end
 
   // ==========================================================
@@ -813,6 +927,7 @@ module opah_grp_tb;
   longint  reg_count   = 0;
   realtime req_time    = 0.0;
   realtime ack_time    = 0.0;
+  realtime ack_fall_time = 0.0;
 
   task automatic reg_lock_get();
     while (reg_lock)
@@ -866,6 +981,7 @@ module opah_grp_tb;
       overlapped = 1'b1;
     else if (reg_ack)
       error($sformatf("reg_ack stuck high for address %h", addr));
+    ack_fall_time = $realtime;
     reg_count++;
   endtask
 
@@ -1169,28 +1285,34 @@ module opah_grp_tb;
   // Resets
   // ==========================================================
 
-  // Assert at a chosen phase of the cycle and hold for exactly four periods
+  // Assert at a chosen phase of the cycle and hold for exactly four periods, the minimum
   task automatic core_reset_pulse(real phase);
     @(posedge clk_core);
     #(core_period * phase);
+    clear_of_edges();
     rst_core_n = 1'b0;
     #(core_period * 4.0);
+    clear_of_edges();
     rst_core_n = 1'b1;
   endtask
 
   task automatic tx_reset_pulse(real phase);
     @(posedge clk_tx);
     #(tx_period * phase);
+    clear_of_edges();
     rst_tx_n = 1'b0;
     #(tx_period * 4.0);
+    clear_of_edges();
     rst_tx_n = 1'b1;
   endtask
 
   task automatic reg_reset_pulse(real phase);
     @(posedge clk_reg);
     #(reg_period * phase);
+    clear_of_edges();
     rst_reg_n = 1'b0;
     #(reg_period * 4.0);
+    clear_of_edges();
     rst_reg_n = 1'b1;
   endtask
 
@@ -1207,25 +1329,24 @@ module opah_grp_tb;
       @(posedge clk_reg);
   endtask
 
-  // First transfer on the candidate and channel ports after a core reset
+  // First transfer on the candidate and channel ports after a core reset, with both held valid
   task automatic check_first_transfer();
     longint accepted_before;
     longint chw_before;
-    @(negedge rst_core_n);
+    @(posedge rst_core_n);
     accepted_before = accepted;
     chw_before      = chw_accepted;
-    @(posedge rst_core_n);
     repeat (2)
       @(posedge clk_core);
     #0.01;
     if (accepted != accepted_before || chw_accepted != chw_before)
-      error("transfer before the third edge after core reset");
+      error("transfer before edge 3 of the core reset's release");
     @(posedge clk_core);
     #0.01;
     if (accepted != accepted_before + 1)
-      error("candidate not accepted at the third edge after core reset");
+      error("candidate not accepted at edge 3 of the core reset's release");
     if (chw_accepted != chw_before + 1)
-      error("channel word not accepted at the third edge after core reset");
+      error("channel word not accepted at edge 3 of the core reset's release");
   endtask
 
   // ==========================================================
@@ -1591,6 +1712,129 @@ module opah_grp_tb;
   // Run: register port
   // ==========================================================
 
+  // First rising edge of clk_core after a time, from the edges seen so far
+  function automatic realtime core_edge_after(realtime t);
+    realtime e;
+    e = core_edge_time;
+    while (e <= t)
+      e += core_seen_period;
+    return e;
+  endfunction
+
+  // A user table read whose reg_req stays high some clk_reg cycles after the acknowledge and
+  // then falls while the prefetch of a four-user candidate holds the table for four cycles. The
+  // request is synchronized into clk_core by two flip-flops, so the core sees it rise at its
+  // second edge after the clk_reg edge that takes it, and fall likewise. The fall is placed where
+  // an access repeated every five cycles would have just started, and the candidate where its
+  // table reads would then stall that repeat. An access performed once lets reg_ack fall within
+  // five clk_reg cycles all the same, which the port checks hold it to.
+  task automatic ack_fall_under_prefetch();
+    realtime rise;
+    realtime fall;
+    realtime take;
+    realtime accept;
+    logic [31:0] expect_value;
+    int u;
+    int placed;
+
+    placed = 0;
+    for (int trial = 0; trial < 30; trial++) begin
+      u = trial % 16;
+      reg_lock_get();
+      wait_port_ready();
+      @(negedge clk_reg);
+      reg_we   = 1'b0;
+      reg_addr = 12'h800 + 12'(2 * u) + 12'(trial % 2);
+      reg_req  = 1'b1;
+      @(posedge clk_reg);
+      rise = core_edge_after(core_edge_after($realtime));
+      while (!reg_ack)
+        @(posedge clk_reg);
+      if (reg_expect(reg_addr, expect_value) && reg_rdata !== expect_value)
+        error($sformatf("register %h reads %h, expected %h", reg_addr, reg_rdata, expect_value));
+
+      // hold reg_req until a fall meets both placements, within 40 cycles
+      fall = 0.0;
+      for (int hold = 0; hold < 40 && fall == 0.0; hold++) begin
+        @(negedge clk_reg);
+        take = $realtime + reg_period / 2.0;
+        fall = core_edge_after(core_edge_after(take));
+        if (fall - take < 1.56 || fall - take > core_period * 2.0 - 0.02 ||
+            (int'((fall - rise) / core_seen_period) % 5) != 1)
+          fall = 0.0;
+      end
+      if (fall != 0.0) begin
+        placed++;
+        accept = fall + core_seen_period * real'(trial % 3 - 1);
+      end
+      else begin
+        accept = core_edge_after($realtime) + 3.0 * core_seen_period;
+      end
+      reg_req  = 1'b0;
+      reg_addr = 12'(regjunk.rnd());
+      #(accept - core_seen_period - $realtime + 0.05);
+      cand_fifo.push_back(stim.make_cand(2, 0, 15, 1'b1));
+      while (reg_ack)
+        @(posedge clk_reg);
+      reg_lock = 1'b0;
+      wait_drained(2000);
+    end
+    if (placed < 10)
+      error($sformatf("only %0d of 30 request falls placed against the prefetch", placed));
+  endtask
+
+  // COMMIT writes whose copy cycle meets the threshold stage of a candidate. The core takes the
+  // request at its second edge after the clk_reg edge that takes it, and copies two cycles
+  // later unless the stage is busy. The candidate is accepted so that this cycle lies a swept
+  // number of cycles before its result, as timed on the idle block. Each result matches one
+  // whole threshold set.
+  task automatic commit_at_boundary();
+    thresholds_t sets [2];
+    realtime take;
+    realtime copy;
+    realtime accept;
+    longint latency;
+    int set;
+
+    foreach (sets[i])
+      foreach (sets[i][m])
+        sets[i][m] = THRESH_RESET[m] + 12'(m % 3) - 12'(4 + 10 * i);
+    res_mode = RES_READY;
+    cand_fifo.push_back(stim.make_cand(2, 0, 23, 1'b1));
+    wait_drained(2000);
+    latency = last_latency;
+
+    for (int trial = 0; trial < 40; trial++) begin
+      write_shadow(sets[trial % 2]);
+      reg_lock_get();
+      wait_port_ready();
+      take   = reg_edge_time + reg_seen_period * 52.0;
+      copy   = core_edge_after(core_edge_after(take)) + 2.0 * core_seen_period;
+      accept = copy - core_seen_period * real'(latency - 5 - trial);
+      #(accept - core_seen_period - $realtime + 0.05);
+      cand_fifo.push_back(stim.make_cand(2, 0, 23, 1'b1));
+      #(take - reg_period / 2.0 - $realtime);
+      thr_sets.push_back('{shadow_model, $realtime, never});
+      set = thr_sets.size() - 1;
+      reg_we    = 1'b1;
+      reg_addr  = 12'h001;
+      reg_wdata = 32'h1;
+      reg_req   = 1'b1;
+      while (!reg_ack)
+        @(posedge clk_reg);
+      active_model        = shadow_model;
+      thr_sets[set].value = shadow_model;
+      thr_sets[set].ack   = $realtime;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      while (reg_ack)
+        @(posedge clk_reg);
+      reg_lock = 1'b0;
+      wait_drained(2000);
+    end
+    check_all_registers();
+  endtask
+
   task automatic run_regport();
     logic [31:0] value;
     logic [63:0] entry;
@@ -1758,6 +2002,14 @@ module opah_grp_tb;
       user_check(i);
     wait_drained(8000);
 
+    // commit copies at the threshold stage's candidate boundary
+    note("commits against the threshold stage");
+    commit_at_boundary();
+
+    // acknowledge fall with the table held by a prefetch
+    note("user table reads released against a prefetch");
+    ack_fall_under_prefetch();
+
     // STATUS with words held in the result buffer
     res_mode = RES_STALL;
     for (int i = 0; i < 3; i++)
@@ -1794,81 +2046,185 @@ module opah_grp_tb;
     tx_percent = 0;
   endtask
 
-  // A zero vector for user 15 is offered while candidates of users 0..11 read the banks. Once
-  // one waits behind a bank read, the core reset asserts in that cycle. The same word stays on
-  // the idle bus through the reset, so a held word that survived it would be written as well.
+  // A zero vector or SNR word of user 15 is offered while candidates of users 0..11 read the
+  // banks and the SNR memory. Once it waits behind a read, rst_core_n falls so that edge 1 comes
+  // one or two edges after its acceptance. The word before it, for another subband of user 15,
+  // has been written, and the waiting word may or may not be, which later candidates of user 15
+  // tell apart. Through the reset the idle bus shows other data for the same address, which must
+  // never be written, because it was never transferred.
   task automatic dropped_word_check();
     logic [127:0] old;
     logic [139:0] word;
+    logic [139:0] leading;
     logic [33:0]  c;
-    logic [63:0]  w;
     longint taken_before;
-    longint dropped_before;
+    longint outcome_before [2];
     int  s;
+    int  s_other;
     int  n;
+    int  lead;
+    bit  snr;
     bit  waited;
 
-    res_mode = RES_READY;
-    for (int i = 0; i < 40; i++)
-      cand_fifo.push_back(stim.make_cand(2, 0, 11, i == 39));
-    waited = 1'b0;
-    dropped_before = chw_dropped;
-    for (int attempt = 0; attempt < 80 && !waited; attempt++) begin
-      s    = stim.rnd_range(0, 15);
-      old  = chan_mem[15][s];
-      word = {1'b0, 7'd15, 4'(s), 128'h0};
-      chw_idle_word  = word;
-      chw_idle_fixed = 1'b1;
-      while (items.size() < 2)
-        @(posedge clk_core);
-      wait_core(stim.rnd_range(0, 9));
-      taken_before = chw_accepted;
+    for (int variant = 0; variant < 4; variant++) begin
+      lead = 1 + variant % 2;
+      snr  = variant >= 2;
+      for (int u = 0; u < 16; u++)
+        en_model[0][u] = 1'b1;
+      write_enables();
+      res_mode = RES_READY;
+      for (int i = 0; i < 40; i++)
+        cand_fifo.push_back(stim.make_cand(2, 0, 11, i == 39));
+      waited = 1'b0;
+      for (int attempt = 0; attempt < 120 && !waited; attempt++) begin
+        s       = stim.rnd_range(0, 15);
+        s_other = (s + stim.rnd_range(1, 15)) % 16;
+        if (snr) begin
+          old    = {64'h0, snr_mem[15][8 * (s / 8) + 7], snr_mem[15][8 * (s / 8) + 6], snr_mem[15][8 * (s / 8) + 5],
+                    snr_mem[15][8 * (s / 8) + 4], snr_mem[15][8 * (s / 8) + 3], snr_mem[15][8 * (s / 8) + 2],
+                    snr_mem[15][8 * (s / 8) + 1], snr_mem[15][8 * (s / 8)]};
+          word   = {1'b1, 7'd15, 1'(s / 8), 3'd0, 128'h0};
+          leading = {1'b1, 7'd15, 1'(1 - s / 8), 3'd0, 64'h0, stim.snr_word(120, 30)};
+        end
+        else begin
+          old    = chan_mem[15][s];
+          word   = {1'b0, 7'd15, 4'(s), 128'h0};
+          leading = {1'b0, 7'd15, 4'(s_other), stim.random_vector(80)};
+        end
+        chw_idle_word  = {word[139:128], snr ? {64'h0, stim.snr_word(200, 40)} : stim.random_vector(100)};
+        chw_idle_fixed = 1'b1;
+        while (items.size() < 2)
+          @(posedge clk_core);
+        wait_core(stim.rnd_range(0, 9));
+        taken_before = chw_accepted;
+        chw_fifo.push_back(leading);
+        chw_fifo.push_back(word);
+        do begin
+          @(posedge clk_core);
+          #0.05;
+        end while (chw_accepted < taken_before + 2);
+        if (!chw_ready && lead == 2) begin
+          @(posedge clk_core);
+          #0.05;
+        end
+        if (!chw_ready) begin
+          waited = 1'b1;
+          #(core_period * 0.2);
+          clear_of_edges();
+          rst_core_n = 1'b0;
+          #(core_period * 4.0);
+          clear_of_edges();
+          rst_core_n = 1'b1;
+        end
+        else begin
+          chw_fifo.push_back({word[139:128], old});
+          chw_drain();
+        end
+      end
+      traffic_stop();
+      wait_drained(3000);
+      if (!waited) begin
+        error($sformatf("no channel word waited for a %s read", snr ? "SNR" : "bank"));
+        continue;
+      end
+
+      // candidates of user 15 match the written word or the older content
+      for (int u = 0; u < 16; u++)
+        en_model[0][u] = 1'b1;
+      write_enables();
+      outcome_before = alt_outcome;
+      for (int i = 0; i < 6; i++) begin
+        c = stim.make_cand(i % 3, 0, 14, i == 5);
+        n = grp_model::users_of(c);
+        c[7 * (i % n) +: 7] = 7'd15;
+        cand_fifo.push_back(c);
+      end
+      wait_drained(3000);
+      note($sformatf("%s word of user 15 accepted %0d edges before edge 1: %0d results match it written, %0d only the older content",
+                     snr ? "SNR" : "vector", lead, alt_outcome[0] - outcome_before[0], alt_outcome[1] - outcome_before[1]));
+
+      // the sender gives the word again, then restores the older content
       chw_fifo.push_back(word);
-      do begin
-        @(posedge clk_core);
-        #0.05;
-      end while (chw_accepted == taken_before);
-      if (!chw_ready) begin
-        waited = 1'b1;
-        #(core_period * 0.2);
-        rst_core_n = 1'b0;
-        #(core_period * 4.0);
-        rst_core_n = 1'b1;
-      end
-      else begin
-        chw_fifo.push_back({1'b0, 7'd15, 4'(s), old});
-        chw_drain();
-      end
+      chw_fifo.push_back({word[139:128], old});
+      chw_drain();
     end
+    chw_idle_fixed = 1'b0;
+  endtask
+
+  // With three results held on an idle engine and candidates and channel words offered, each
+  // port transfers at edges 1 and 2 of rst_core_n. The results taken there are checked, and the
+  // candidates taken there give no result.
+  task automatic core_edge_window();
+    res_mode = RES_STALL;
+    for (int i = 0; i < 3; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), 0, 15, 1'b0));
+    while (cand_fifo.size() > 0 || sch_cand_valid)
+      @(posedge clk_core);
+    wait_core(900);
+
+    @(posedge clk_core);
+    #(core_period * 0.1);
+    for (int i = 0; i < 4; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), 0, 15, i == 3));
+    for (int i = 0; i < 4; i++)
+      queue_vector(stim.rnd_range(110, 117), stim.rnd_range(0, 15), stim.random_vector(60));
+    res_mode = RES_READY;
+    @(negedge clk_core);
+    #(core_period * 0.2);
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    #(core_period * 4.0);
+    clear_of_edges();
+    rst_core_n = 1'b1;
+    if (edge_res[1] != 1 || edge_res[2] != 1 || edge_cand[1] != 1 || edge_cand[2] != 1 ||
+        edge_chw[1] != 1 || edge_chw[2] != 1)
+      error($sformatf("transfers at edges 1 and 2 of rst_core_n: results %0d %0d, candidates %0d %0d, channel words %0d %0d",
+                      edge_res[1], edge_res[2], edge_cand[1], edge_cand[2], edge_chw[1], edge_chw[2]));
     traffic_stop();
     wait_drained(3000);
-    if (!waited)
-      error("no channel word waited for a bank read");
-    else if (chw_dropped != dropped_before + 1 || chan_mem[15][s] !== old)
-      error("waiting channel word not taken as dropped");
-    note($sformatf("channel word for user 15 subband %0d dropped by the core reset", s));
+    status_check_idle();
+  endtask
 
-    // candidates with user 15 see its old vector
-    for (int u = 0; u < 16; u++)
-      en_model[0][u] = 1'b1;
-    write_enables();
-    for (int i = 0; i < 6; i++) begin
-      c = stim.make_cand(i % 3, 0, 14, i == 5);
-      n = grp_model::users_of(c);
-      c[7 * (i % n) +: 7] = 7'd15;
-      w = predict(c);
-      if (w[61:60] != 2'b00)
-        error($sformatf("check candidate %h gives %s", c, show_result(w)));
-      cand_fifo.push_back(c);
+  // A word shown with chw_valid low through a core reset is never written: a zero vector or SNR
+  // word of user 3 waits on the idle bus, and later candidates of user 3 see the stored content.
+  task automatic idle_word_check();
+    logic [33:0] c;
+    int s;
+    int n;
+    for (int trial = 0; trial < 2; trial++) begin
+      s = stim.rnd_range(0, 15);
+      if (trial == 0)
+        chw_idle_word = {1'b0, 7'd3, 4'(s), 128'h0};
+      else
+        chw_idle_word = {1'b1, 7'd3, 1'(s / 8), 3'd0, 128'h0};
+      chw_idle_fixed = 1'b1;
+      wait_core(20);
+      core_reset_pulse(0.4);
+      wait_core(20);
+      chw_idle_fixed = 1'b0;
+      for (int u = 0; u < 16; u++)
+        en_model[0][u] = 1'b1;
+      write_enables();
+      res_mode = RES_READY;
+      for (int i = 0; i < 4; i++) begin
+        c = stim.make_cand(i % 3, 0, 15, i == 3);
+        n = grp_model::users_of(c);
+        if (c[6:0] != 7'd3 && c[13:7] != 7'd3 && (n < 3 || c[20:14] != 7'd3) && (n < 4 || c[27:21] != 7'd3))
+          c[7 * (i % n) +: 7] = 7'd3;
+        cand_fifo.push_back(c);
+      end
+      wait_drained(3000);
     end
-    wait_drained(3000);
-    chw_idle_fixed = 1'b0;
   endtask
 
   task automatic run_reset_core();
     thresholds_t set_a;
 
     load_users(0, 16);
+    core_edge_window();
+    for (int u = 0; u < 16; u++)
+      en_model[0][u] = 1'b1;
+    write_enables();
     foreach (set_a[m])
       set_a[m] = THRESH_RESET[m] - 12'd12;
     write_shadow(set_a);
@@ -1882,7 +2238,7 @@ module opah_grp_tb;
       if (trial == 3)
         reg_write(12'h800 + 12'(2 * 9), 32'h1234_5678);
       cand_window = 1000000;
-      for (int i = 0; i < 40; i++)
+      while (chw_fifo.size() < 200)
         queue_vector(stim.rnd_range(110, 117), stim.rnd_range(0, 15), stim.random_vector(60));
       fork
         repeat (4)
@@ -1924,6 +2280,7 @@ module opah_grp_tb;
     end
 
     dropped_word_check();
+    idle_word_check();
 
     // reset of an idle block with words held behind closed clock gates
     res_mode = RES_STALL;
@@ -1939,12 +2296,14 @@ module opah_grp_tb;
     reg_lock_get();
     @(posedge clk_reg);
     #(reg_period * 0.3);
+    clear_of_edges();
     rst_core_n = 1'b0;
     @(negedge clk_reg);
     reg_we   = 1'b0;
     reg_addr = 12'h025;
     reg_req  = 1'b1;
     #(core_period * 30.0);
+    clear_of_edges();
     rst_core_n = 1'b1;
     while (!reg_ack) begin
       @(posedge clk_reg);
@@ -1968,6 +2327,7 @@ module opah_grp_tb;
   task automatic run_reset_txreg();
     longint words0;
 
+    run_txb();
     load_users(0, 16);
     traffic_start(0, 15);
     tx_percent = 85;
@@ -1979,9 +2339,12 @@ module opah_grp_tb;
       repeat (6)
         @(posedge clk_tx);
     end
+    // words out at edges 1 and 2 of the assertion, the first in at edge 3 of the release
     tx_percent = 100;
     wait_core(50);
     tx_reset_pulse(0.6);
+    if (edge_tx[1] != 1 || edge_tx[2] != 1)
+      error($sformatf("transmit words out at edges 1 and 2 of rst_tx_n: %0d %0d", edge_tx[1], edge_tx[2]));
     words0 = tx_words;
     repeat (3)
       @(posedge clk_tx);
@@ -2009,8 +2372,27 @@ module opah_grp_tb;
       check_all_registers();
     end
 
-    // access in the first cycle after a register reset
+    // an acknowledge held high stays high at edges 1 and 2 of rst_reg_n
     reg_lock_get();
+    wait_port_ready();
+    @(negedge clk_reg);
+    reg_we   = 1'b0;
+    reg_addr = 12'h000;
+    reg_req  = 1'b1;
+    while (!reg_ack)
+      @(posedge clk_reg);
+    repeat (2)
+      @(posedge clk_reg);
+    reg_reset_pulse(0.3);
+    if (edge_ack[1] != 1 || edge_ack[2] != 1)
+      error($sformatf("reg_ack at edges 1 and 2 of rst_reg_n: %0d %0d", edge_ack[1], edge_ack[2]));
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_lock = 1'b0;
+
+    // access in the first cycle after a register reset, taken at edge 3 of the release
+    reg_lock_get();
+    wait_port_ready();
     reg_reset_pulse(0.4);
     @(negedge clk_reg);
     reg_we   = 1'b0;
@@ -2023,6 +2405,10 @@ module opah_grp_tb;
     end
     while (!reg_ack)
       @(posedge clk_reg);
+    #0.01;
+    if (ack_edges < ack_lat_min + 2 || ack_edges > ack_lat_max + 2)
+      error($sformatf("first access after register reset acknowledged %0d edges after the release, expected %0d to %0d",
+                      ack_edges, ack_lat_min + 2, ack_lat_max + 2));
     if (reg_rdata !== 32'h4F475250)
       error($sformatf("ID after register reset reads %h", reg_rdata));
     @(negedge clk_reg);
@@ -2060,14 +2446,19 @@ module opah_grp_tb;
 
       offset = real'(stim.rnd_range(0, 999)) / 1000.0;
       #(offset);
+      clear_of_edges();
       rst_core_n = 1'b0;
       #(real'(stim.rnd_range(0, 300)) / 100.0);
+      clear_of_edges();
       rst_tx_n = 1'b0;
       #(real'(stim.rnd_range(0, 300)) / 100.0);
+      clear_of_edges();
       rst_reg_n = 1'b0;
       #(reg_period * 4.0);
+      clear_of_edges();
       rst_core_n = 1'b1;
       #(real'(stim.rnd_range(0, 200)) / 100.0);
+      clear_of_edges();
       rst_tx_n = 1'b1;
       rst_reg_n = 1'b1;
       traffic_stop();
@@ -2086,12 +2477,153 @@ module opah_grp_tb;
   endtask
 
   // ==========================================================
+  // Run: resets at their minimum length from a random start
+  // ==========================================================
+
+  // The run's plusargs start every flip-flop and memory at a random value. Each pin is low when
+  // its clock starts and rises after exactly four edges of that clock. From the edge at which its
+  // domain is in reset, every input of the domain is driven active, so a transfer during the
+  // reset would be seen, and the first ones follow at edge 3 of each release.
+  task automatic power_up_minimum();
+    longint words0;
+    #0.05;
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    rst_reg_n  = 1'b0;
+    fork
+      begin
+        repeat (2)
+          @(posedge clk_core);
+        #(core_period * 0.1);
+        for (int i = 0; i < 3; i++)
+          cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 3), 0, 127, i == 2));
+        queue_vector(120, 0, stim.random_vector(60));
+        res_mode = RES_READY;
+      end
+      begin
+        repeat (2)
+          @(posedge clk_tx);
+        tx_percent = 100;
+      end
+      begin
+        repeat (4)
+          @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b1;
+      end
+      check_first_transfer();
+      begin
+        repeat (4)
+          @(posedge clk_tx);
+        #(tx_period * 0.3);
+        rst_tx_n = 1'b1;
+        words0 = tx_words;
+        repeat (4)
+          @(posedge clk_tx);
+        #0.01;
+        if (tx_words != words0)
+          error("transmit word out before edge 5 of the release at power-up");
+        @(posedge clk_tx);
+        #0.01;
+        if (tx_words != words0 + 1)
+          error("no transmit word out at edge 5 of the release at power-up");
+      end
+      begin
+        repeat (4)
+          @(posedge clk_reg);
+        #(reg_period * 0.3);
+        rst_reg_n = 1'b1;
+      end
+    join
+    tx_percent = 30;
+    while (!core_live || !tx_live || !reg_live || !reg_quiet)
+      @(posedge clk_reg);
+  endtask
+
+  task automatic run_reset_start();
+    int lo;
+    string name [4] = '{"rst_core_n", "rst_tx_n", "rst_reg_n", "all three resets"};
+
+    // nothing was written during the power-up reset
+    wait_drained(2000);
+    check_all_registers();
+    status_check_idle();
+    load_users(0, 8);
+    for (int i = 0; i < 8; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), 0, 7, i == 7));
+    wait_drained(3000);
+
+    // each reset alone, then all three, at the minimum length in mid-traffic
+    for (int trial = 0; trial < 4; trial++) begin
+      lo = 8 * (trial % 2);
+      load_users(lo, 8);
+      traffic_start(lo, lo + 7);
+      fork
+        repeat (background.rnd_range(2, 6))
+          reg_check(12'h010 + 12'(background.rnd_range(0, 13)));
+      join_none
+      wait_core(stim.rnd_range(300, 1500));
+      note($sformatf("%s for four cycles in mid-traffic", name[trial]));
+      @(negedge clk_reg);
+      clear_of_edges();
+      if (trial == 0 || trial == 3)
+        rst_core_n = 1'b0;
+      if (trial == 1 || trial == 3)
+        rst_tx_n = 1'b0;
+      if (trial == 2 || trial == 3)
+        rst_reg_n = 1'b0;
+      fork
+        if (trial == 0 || trial == 3) begin
+          #(core_period * 4.0);
+          clear_of_edges();
+          rst_core_n = 1'b1;
+        end
+        if (trial == 1 || trial == 3) begin
+          #(tx_period * 4.0);
+          clear_of_edges();
+          rst_tx_n = 1'b1;
+        end
+        if (trial == 2 || trial == 3) begin
+          #(reg_period * 4.0);
+          clear_of_edges();
+          rst_reg_n = 1'b1;
+        end
+      join
+      wait_core(200);
+      traffic_stop();
+      cand_window = 1000000;
+      res_mode = RES_RANDOM;
+      wait_drained(3000);
+      while (reg_jobs.size() > 0 || reg_lock)
+        @(posedge clk_reg);
+      check_all_registers();
+      status_check_idle();
+
+      // a small batch after the reset gives the model's results
+      if (trial == 0 || trial == 3) begin
+        for (int u = lo; u < lo + 8; u++)
+          en_model[u / 32][u % 32] = 1'b1;
+        write_enables();
+      end
+      for (int i = 0; i < 6; i++)
+        cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), lo, lo + 7, i == 5));
+      wait_drained(3000);
+      for (int u = lo; u < lo + 2; u++)
+        user_check(u);
+    end
+  endtask
+
+  // ==========================================================
   // Run: resets in every cycle of a register handshake
   // ==========================================================
 
-  // One access with a reset at a given delay after the request rises
-  task automatic handshake_trial(int kind, real delay, bit core, bit second);
-    logic [31:0] value;
+  localparam int HS_CORE = 0;
+  localparam int HS_REG  = 1;
+  localparam int HS_BOTH = 2;
+
+  // One access with rst_core_n, rst_reg_n or both, each for four cycles of its own clock,
+  // asserted at a given delay after the request rises
+  task automatic handshake_trial(int kind, real delay, int mode, bit second);
     logic [31:0] data;
     int m;
     int u;
@@ -2106,7 +2638,7 @@ module opah_grp_tb;
           2: user_write(u, {stim.rnd(), data});
           3: reg_write(12'h030 + 12'(u % 4), data);
           4: reg_write(12'h001, 32'h1);
-          default: reg_check(12'h000);
+          default: reg_check(12'h800 + 12'(2 * u) + 12'(m % 2));
         endcase
       end
       begin
@@ -2119,16 +2651,23 @@ module opah_grp_tb;
             @(posedge clk_core);
         end
         #(delay);
-        if (core) begin
+        clear_of_edges();
+        if (mode != HS_REG)
           rst_core_n = 1'b0;
-          #(core_period * 4.0);
-          rst_core_n = 1'b1;
-        end
-        else begin
+        if (mode != HS_CORE)
           rst_reg_n = 1'b0;
-          #(reg_period * 4.0);
-          rst_reg_n = 1'b1;
-        end
+        fork
+          if (mode != HS_REG) begin
+            #(core_period * 4.0);
+            clear_of_edges();
+            rst_core_n = 1'b1;
+          end
+          if (mode != HS_CORE) begin
+            #(reg_period * 4.0);
+            clear_of_edges();
+            rst_reg_n = 1'b1;
+          end
+        join
       end
     join
     case (kind)
@@ -2144,28 +2683,163 @@ module opah_grp_tb;
   endtask
 
   task automatic run_reset_hs();
-    realtime start;
     realtime span;
     logic [31:0] value;
+    string mode_name [3] = '{"rst_core_n", "rst_reg_n", "both resets"};
+    longint repeated;
+    longint ticket;
 
-    // length of one undisturbed handshake
+    // every user table entry known, so that a stray write shows in the readback
+    for (int u = 0; u < 128; u++)
+      void'(reg_post(JOB_USER, '0, u, {stim.rnd(), stim.rnd()}));
     reg_read(12'h000, value);
-    span = ack_time - req_time + 3.0 * reg_period;
-    note($sformatf("handshake spans %0.1f ns", span));
 
-    for (int step = 0; step * core_period < span; step++)
-      handshake_trial(step % 6, step * core_period + 0.3, 1'b1, step % 12 == 8);
-    for (int step = 0; step * reg_period / 2.0 < span; step++)
-      handshake_trial(step % 6, step * reg_period / 2.0 + 0.7, 1'b0, step % 12 == 2);
-    if (reg_retries == 0)
-      error("no access was repeated");
-    note($sformatf("%0d accesses repeated", reg_retries));
+    // request rise to acknowledge fall of one undisturbed handshake
+    span = ack_fall_time - req_time;
+    note($sformatf("handshake spans %0.1f ns, %0d clk_core cycles", span, int'(span / core_period) + 1));
+
+    for (int mode = HS_CORE; mode <= HS_BOTH; mode++) begin
+      repeated = reg_retries;
+      for (int step = 0; step * core_period < span; step++)
+        handshake_trial(step % 6, step * core_period + 0.3, mode, step % 12 == 8);
+      note($sformatf("%s swept over the handshake: %0d accesses repeated", mode_name[mode], reg_retries - repeated));
+      if (reg_retries == repeated)
+        error($sformatf("no access was repeated under %s", mode_name[mode]));
+    end
+
+    // nothing else was written
+    check_all_registers();
+    for (int u = 0; u < 128; u++)
+      void'(reg_post(JOB_CHECK, 12'h800 + 12'(2 * u), '0, '0));
+    for (int u = 0; u < 128; u++)
+      ticket = reg_post(JOB_CHECK, 12'h801 + 12'(2 * u), '0, '0);
+    reg_wait(ticket);
 
     // the block still runs candidates
     load_users(0, 8);
     for (int i = 0; i < 6; i++)
       cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), 0, 7, i == 5));
     wait_drained(3000);
+  endtask
+
+  // ==========================================================
+  // Run: result port rate
+  // ==========================================================
+
+  // Candidates without the last flag until the result buffer holds count more words and the
+  // engine is idle, as STATUS reports
+  task automatic hold_words(int count);
+    logic [31:0] status;
+    int held;
+    res_mode = RES_STALL;
+    reg_read(12'h002, status);
+    held = int'(status[24:16]) + count;
+    for (int i = 0; i < count; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 3), 0, 15, 1'b0));
+    for (int poll = 0; poll < 400; poll++) begin
+      wait_core(200);
+      reg_read(12'h002, status);
+      if (status == {7'd0, 9'(held), 16'd0})
+        break;
+    end
+    if (status != {7'd0, 9'(held), 16'd0})
+      error($sformatf("STATUS %h, expected %0d words held on an idle engine", status, held));
+  endtask
+
+  // Until count words have left, every edge with sch_res_ready high takes a word, except at
+  // most one edge for each result word written meanwhile
+  task automatic watch_drain(int count, int writes, string what);
+    int taken;
+    int gaps;
+    bit last_gap;
+    taken    = 0;
+    gaps     = 0;
+    last_gap = 1'b0;
+    while (taken < count) begin
+      @(posedge clk_core);
+      if (sch_res_ready === 1'b1) begin
+        if (sch_res_valid === 1'b1) begin
+          taken++;
+          last_gap = 1'b0;
+        end
+        else begin
+          gaps++;
+          if (last_gap || gaps > writes)
+            error($sformatf("%s: sch_res_valid low at edge %0d with sch_res_ready high and %0d of %0d words still held",
+                            what, core_cycle, count - taken, count));
+          last_gap = 1'b1;
+        end
+      end
+    end
+    if (writes > 0)
+      note($sformatf("%s: %0d words left with %0d edges lost to result writes", what, count, gaps));
+  endtask
+
+  task automatic run_resport();
+    int count [4] = '{2, 3, 5, 20};
+    int percent [3] = '{50, 15, 85};
+    logic [31:0] status;
+
+    load_users(0, 16);
+
+    // an idle engine with words held drains at one word per cycle
+    foreach (count[i]) begin
+      hold_words(count[i]);
+      @(posedge clk_core);
+      res_mode = RES_READY;
+      watch_drain(count[i], 0, $sformatf("%0d words held, ready high", count[i]));
+      repeat (3) begin
+        @(posedge clk_core);
+        if (sch_res_valid !== 1'b0)
+          error("sch_res_valid high with the result buffer drained");
+      end
+    end
+
+    // after every stall of random back-pressure the next word follows at once
+    foreach (percent[i]) begin
+      hold_words(30);
+      @(posedge clk_core);
+      res_mode    = RES_RANDOM;
+      res_percent = percent[i];
+      watch_drain(30, 0, $sformatf("30 words held, ready high in %0d%% of cycles", percent[i]));
+    end
+    res_mode = RES_READY;
+    cand_fifo.push_back(stim.make_cand(0, 0, 15, 1'b1));
+    wait_drained(2000);
+
+    // a full buffer stops the engine; while it drains, restarted candidates write their words
+    res_mode = RES_STALL;
+    for (int i = 0; i < 128; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 3), 0, 15, 1'b1));
+    for (int poll = 0; poll < 400; poll++) begin
+      wait_core(400);
+      reg_read(12'h002, status);
+      if (status[24:16] == 9'd256 && cand_fifo.size() == 0 && !sch_cand_valid)
+        break;
+    end
+    if (status != 32'h0100_0000)
+      error($sformatf("STATUS %h with 128 batches stalled, expected 01000000", status));
+    for (int i = 0; i < 4; i++)
+      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 3), 0, 15, i == 3));
+    wait_core(600);
+    reg_read(12'h002, status);
+    if (status[31:9] != 23'h00_8000 || status[8:0] < 9'd3)
+      error($sformatf("STATUS %h with the buffer full and four candidates queued", status));
+    @(posedge clk_core);
+    res_mode = RES_READY;
+    watch_drain(256, 2, "full buffer, ready high");
+    wait_drained(3000);
+
+    // random back-pressure over batches with the engine running
+    for (int round = 0; round < 3; round++) begin
+      res_mode    = (round == 2) ? RES_TOGGLE : RES_RANDOM;
+      res_percent = 30 + 30 * round;
+      for (int i = 0; i < 20; i++)
+        cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 3), 0, 15, stim.chance(25) || i == 19));
+      wait_drained(8000);
+    end
+    res_mode = RES_READY;
+    status_check_idle();
   endtask
 
   // ==========================================================
@@ -2476,6 +3150,8 @@ module opah_grp_tb;
       "mixed":    limit_ns = 150000.0;
       "regport":  limit_ns = 150000.0;
       "solver":   limit_ns = 150000.0;
+      "resport":  limit_ns = 150000.0;
+      "reset_hs": limit_ns = 150000.0;
       default:    limit_ns = 80000.0;
     endcase
     fork
@@ -2487,10 +3163,18 @@ module opah_grp_tb;
       end
     join_none
 
-    power_on_reset();
+    if (test_name == "reset_start")
+      power_up_minimum();
+    else
+      power_on_reset();
     case (test_name)
       "workload":    run_workload();
-      "latency":     run_latency();
+      "latency": begin
+        run_model();
+        run_latency();
+      end
+      "resport":     run_resport();
+      "reset_start": run_reset_start();
       "mixed":       run_mixed();
       "chanwrite":   run_chanwrite();
       "regport":     run_regport();
@@ -2498,8 +3182,6 @@ module opah_grp_tb;
       "reset_txreg": run_reset_txreg();
       "reset_all":   run_reset_all();
       "reset_hs":    run_reset_hs();
-      "txb":         run_txb();
-      "model":       run_model();
       "solver":      run_solver();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
@@ -2509,6 +3191,11 @@ module opah_grp_tb;
     if (items.size() != 0 || best_pending)
       error("words still outstanding at the end");
     errors += checks.failures;
+    if (checks.ack_fall_max > 0)
+      note($sformatf("reg_ack fell at most %0d clk_reg edges after reg_req", checks.ack_fall_max));
+    if (chw_unsure > 0)
+      note($sformatf("%0d core resets; %0d channel words still waiting at edge 3, %0d of them accepted before edge 1",
+                     core_resets, chw_unsure, chw_unsure_early));
     $display("SUMMARY %s: %0d accepted, %0d results, %0d best-group words, %0d transmit words, %0d register accesses (%0d repeated), %0d errors",
              test_name, accepted, results_seen, best_seen, tx_words, reg_count, reg_retries, errors);
     if (errors == 0)
