@@ -63,7 +63,7 @@ runs are named by their plusargs (``test=NAME``).
      - Rebuilding the reduced outline re-swapped and re-stitched scan, so the scan netlist was not frozen.
      - serious
      - The reduced flow starts from the base's stitched netlist and stitches nothing.
-     - Reduced sign-off with its frozen table, equivalence of both netlists and the scan shift simulation on the reduced netlist. Not built yet.
+     - Reduced sign-off with its frozen table (logic, ports, pin order and pins against the routed base), the chain comparison of the reduced placed and routed netlists with the base's chain list (make reduced_chains, failing case reduced_chains_bad), and the scan shift and reset simulations on the reduced final netlist (make signoff).
    * - DR-09
      - A batch of only invalid candidates gave the previous batch's best group or a cleared word that looked real.
      - serious
@@ -83,22 +83,22 @@ runs are named by their plusargs (``test=NAME``).
      - The bank rows left out the end pairs' pin channels, and the rule for moving the SNR memory would fire on the reduced outline.
      - minor
      - Row lengths corrected; the rule set at 240 um and decided once from the base outline (specification section 8.2).
-     - Floorplan check script on the placed design; on the reduced outline later.
+     - Floorplan check script on the placed base (make check) and on the routed reduced block (make reduced_checks).
    * - DR-13
      - Valid outputs kept stale or unknown values from reset assertion to the first clock edge.
      - minor
      - Valid outputs gated by the reset synchronizer like ready and acknowledge.
-     - Reset runs: every valid, ready and acknowledge output low after edge 2 of the assertion; four-state netlist simulation.
+     - Every bench run: each valid, ready and acknowledge output low after edge 2 of an assertion, and no output change between rising edges of its clock; four-state netlist simulation (make reset_sim).
    * - DR-14
      - At the fast corner the SRAM inputs missed hold by 15 to 30 ps, with up to 7,000 hold cells unbudgeted.
      - serious
      - SRAMs clocked about 40 ps early from a buffer at each channel mouth; 3,500 hold cells in the budget.
-     - Fast-corner hold slack after the clock tree and after routing, in runs/, and sign-off slack. Not built yet.
+     - SRAM clock leads and fast-corner hold into the SRAMs after the clock tree and after routing (runs/sram_clock_lead.rst), and the sign-off's hold slack at FF.
    * - DR-15
      - North and south pins placed at fractions of the width moved by up to 8.3 um on the reduced outline.
      - minor
      - North, south and west pins at absolute coordinates from the base outline.
-     - Pin comparison between the base and reduced databases. Not built yet.
+     - Frozen pins and pin order of the reduced sign-off against the routed base, the east-pin comparison (make reduced_pins, failing case reduced_pins_bad), and the floorplan check on the reduced outline.
 
 2. Second review
 ================
@@ -134,7 +134,7 @@ listed in the following table in the same form.
      - An asynchronous reset changed a handshake output inside a running neighbour's setup window.
      - serious
      - Each reset pin is sampled by two plain flip-flops of its own clock with no asynchronous clear, so the reset asserts and releases at clock edges (specification section 2.2). The synchronized level gates the handshake outputs from edge 2 and resets the functional registers from edge 3. The scan_mode bypass stays for shift, and the two stages are kept out of the scan chains.
-     - Each reset alone in mid-traffic, with the pin moved over every phase of its clock and the first stage modelled to take a pin that changes near an edge at that edge or the next: transfers at edges 1 and 2 complete, outputs low from edge 2 until edge 2 of the release and changing only after rising edges, and the lost words of DR-20 given again (test=reset_core, test=reset_txreg). A transfer offered on every port through the release and taken first at edge 3. Pulses of 4 cycles, alone and together, from random flip-flop values (gate-level reset simulation). Each reset in every clk_core cycle of a register transfer, rst_reg_n, rst_core_n and both (test=reset_hs, DR-21 and DR-22). No X on any valid, ready or acknowledge output after edge 2 of the first reset, with the data inputs unknown during reset. The scan checks of DR-25 and DR-26. The present checks at the fall of the pin, in the bench and in the four-state netlist simulation, move to edge 2. Not built yet.
+     - test=reset_core, test=reset_txreg, test=reset_all and test=reset_hs: each reset alone and together in mid-traffic, outputs low after edge 2 and changing only after rising edges, transfers at edges 1 and 2, lost words and first transfers at edge 3. test=reset_start: random power-up and 4-cycle resets alone and together. Four-state netlist simulation from X with 4- and 11-cycle resets and edge-only output changes (make reset_sim, failing cases reset_sim_bad and reset_sim_pin_bad). The sign-off's gate simulation of the bench on both netlists from random starts. Scan shift simulation with each reset asserted through the bypass and the scan exit (make scan_shift), the chain check of DR-25, and the sign-off's crossing check with the reset pins as synchronisers.
 
 3. Reset review
 ===============
@@ -157,39 +157,39 @@ in the following table in the same form.
      - A channel word accepted at one of the two edges before edge 1 can still be waiting for its macro after edge 3 and is then dropped, but the sender's rule and the outcomes table count only words given from edge 1 on as lost. The sender does not write it again, and the kept channel memory holds the old vector. In the same way every candidate whose result was not taken by edge 2 is lost, not only those given after the pin fell.
      - serious
      - The senders' rule of specification section 2.2 now names what is lost: the last channel word accepted before edge 3 (the port holds one word), every candidate without a result taken by edge 2, and transmit words taken at edges 1 and 2. The outcomes table of the interface matches. The design is unchanged.
-     - test=reset_core with a word accepted one or two edges before edge 1 into a bank or the SNR memory under read, checked through later results, and with candidates queued before edge 1 that give no result. Not built yet.
+     - test=reset_core: a word accepted one or two edges before edge 1 into a bank or the SNR memory may be dropped while the word before it must be written, a word left on the bus with valid low through a reset is never written, and candidates accepted at edges 1 and 2 give no result.
    * - DR-21
      - rst_core_n alone for 4 cycles during the acknowledge of a register access fails. The reset clears done, the core leaves reset while req_in is still high and performs the access again, and this done raises reg_ack after the master has seen it rise and fall. The master's next access, even the repeat that the specification asks for after both resets, takes that acknowledge with the previous read data, and later accesses can stay one acknowledge behind. A simulation of the register interface with the planned synchronizer reproduces it. The bench does not see it, because its master waits for 8 quiet clk_reg cycles, which the specification does not require.
      - serious
      - Specification section 2.2 now requires the master, after any reset that meets an access, to keep reg_req low until both resets have ended and reg_ack has been low for 8 clk_reg cycles, and only then repeat the access. The review's simulation is clean with that rule.
-     - test=reset_hs with a 4-cycle rst_core_n at every clk_core cycle of the handshake and a master that starts its next access as soon as reg_ack falls, each read checked against the access it acknowledges. Not built yet.
+     - test=reset_hs: a 4-cycle rst_core_n, rst_reg_n or both at each of the 51 clk_core offsets of a register transfer, a master that keeps the rule of specification section 2.2, every read checked, and every register and user-table entry read back at the end.
    * - DR-22
      - rst_reg_n clears we_in, addr_in and wdata_in at the edge at which it clears req_in, although the core takes them as held until a clk_reg cycle after req_in falls. When rst_core_n ends shortly before the register domain's first reset edge, the core sees the request still high and captures the fields within a core period of their clear, inside the crossing bound. The capture can mix old and cleared bits and perform an access nobody requested, for example a write into a user table entry, which no reset restores. Once, twice or not at all does not cover this case, and it fails with the planned change. An RTL sweep of the offset between the two pins puts the capture less than 1 ns after the clear at some offsets.
      - serious
      - The reset is taken off the three field registers (an RTL change after freeze, listed in the RTL freeze record). They load only while req_in is low, so they stay stable for a clk_reg cycle after the reset clears req_in, as after a normal fall, and the core sees the request low within that cycle.
-     - test=reset_hs with rst_reg_n and a 4-cycle rst_core_n at offsets swept over a pending write, every register and user table entry read back, and the crossing check of the fields run with the reset included. Not built yet.
+     - test=reset_hs as for DR-21, with writes pending at the swept offsets and every register and user-table entry read back, and the sign-off's crossing check of the fields.
    * - DR-23
      - The 4-cycle minimum is derived from the Gram engine's pass markers and from time for the far side of the register port to drop its levels. The pass markers exist only below GRAM_LANES = 8, and at 8 lanes every register without a reset sits behind a valid bit that the first reset edge clears. Three clk_core edges (2.8 ns) are shorter than one clk_reg period, so rst_core_n gives the register side no time at all (DR-21).
      - minor
      - Specification section 2.2 now derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that the register port is covered by the master's rule and not by the reset length.
-     - Gate-level reset simulation with 4-cycle pulses of each pin from random flip-flop values, followed by traffic with no spurious result or transfer. Not built yet.
+     - test=reset_start and the four-state netlist simulation, both with 4-cycle resets from random or unknown starts and traffic after them.
    * - DR-24
      - Edge 1 is the first edge at which the pin meets setup, but a pin that falls inside the window of the edge before is taken there at random. Every event of the edge table then comes one edge early, only the transfer at edge 1 completes, and a word given at the edge before edge 1 is lost. The plan counts lost words from the edge at which the pin fell and the outcomes table from the edge at which it is sampled low, and the interface document puts the gating at the second edge after that sampling edge, which reads as edge 3.
      - minor
      - Edge 1 is now the edge at which the first stage takes the new level, the first edge meeting setup or the one before it, in both documents, with "after edge 2" for the gating. A sender that drives the pin from a register of the same clock knows edge 1 exactly, and any other sender counts from the edge before.
-     - Bench runs with the first stage modelled to take a pin that changes near an edge at that edge or the next. Not built yet.
+     - Not tested: the bench never changes a pin within 5 ps of a clock edge, so edge 1 is always known there, and the one-edge uncertainty is not modelled.
    * - DR-25
      - The stages are kept out of the chains by their names in the flop swap, and the chain check fails when a stage is scanned, stitched or missing. Nothing checks that each first stage drives only its second stage, which is what keeps a metastable level away from the functional logic. A buffer or a second load on a first stage's output, from fanout repair or an RTL edit, would pass every check.
      - minor
      - The sign-off's crossing check now takes each reset pin as a synchroniser, whose structure rule is that every stage but the last feeds the next flip-flop and nothing else; the project's chain check also holds the first stage to one load.
-     - The synchronizer check on the synthesized and the routed netlist, seen to fail on a netlist with a second load on a first stage. Not built yet.
+     - The sign-off's crossing check, which holds the reset pins to the synchroniser structure, and make chain_sync on the placed and final netlists, which fails on a second load on a first stage (chain_sync_bad).
    * - DR-26
      - At scan exit the reset switches from the pin to the second stage, which follows the pin two edges late. A pin changed less than two edges before scan_mode falls, or with its clock stopped, gives a different level after the exit, which is a short reset or a missed one. The specification gives no rule for the pins at scan exit. Its rule that resets stay inactive in shift is stricter than needed, because the reset acts only on the functional data input and a reset held steady cannot disturb the chains.
      - minor
      - Specification section 2.3 now requires each reset pin to be steady for at least 3 rising edges of its running clock before scan_mode falls. The rule that resets stay inactive while scan_en is high is kept, because the shift-mode multicycle path from the resets to the handshake outputs rests on it.
-     - Scan shift simulation with a pin changed one and two edges before scan_mode falls, and with each reset held low through a shift. Not built yet.
+     - Scan shift simulation: at scan exit with the pins steady, dropping scan_mode changes no handshake output (make scan_shift). A pin changed one or two edges before scan_mode falls is not simulated.
    * - DR-27
      - The register port promises that reg_ack falls within four clk_reg cycles after reg_req falls. From the edge that samples the fall, the crossing, the two core synchronizer stages and the done register take up to about 3.9 ns, and the crossing back up to 0.94 ns more, which leaves about 0.2 ns of the 5 ns clk_reg period before the done synchronizer. An arrival inside that stage's window makes it five cycles.
      - minor
      - The interface now states five clk_reg cycles.
-     - test=regport measuring the cycles from the fall of reg_req to the fall of reg_ack, with a random extra cycle modelled in each synchronizer. Not built yet.
+     - test=regport: reg_ack falls within five clk_reg cycles after reg_req falls (the longest seen is four). The extra synchronizer cycle is not modelled.

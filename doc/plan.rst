@@ -762,10 +762,20 @@ scan_en drives the clock gates' test enables and gets a buffer tree.
 ==================
 
 After the base block closes, the east edge moves in by 4% of the width, to
-236.41 um. The reduced flow starts from the base's stitched netlist, which stays
-frozen, and swaps and stitches nothing. North, south and west pins keep their
-coordinates, east pins keep their order and layers, and cells and macros may
-move. The same scripts build both outlines, with the east edge as a setting.
+236.41 um, and utilization rises to about 53%. The reduced flow starts from the
+logic of the routed base netlist, which stays frozen: taps, fill and every
+buffer are taken out, and the scan-swapped, stitched flip-flops, the repaired
+logic and every register name are kept. It synthesizes, swaps and stitches
+nothing, and its repairs only size cells and add buffers, so that the reduced
+netlist differs from the base only by sizes and buffers. The chains are traced
+after placement and routing and compared with the base's chain list, flop by
+flop. North, south and west pins keep their coordinates, layers and shapes,
+east pins keep their order and layers on the new edge, and cells and macros
+may move. The same stage scripts build both outlines, with the east edge and
+the stitch as settings, and the reduced block has its own sign-off
+configuration, whose frozen table compares its routed layout with the base's
+for logic, ports, pin order and pins (the channel-write pins excepted, since
+the east edge moves).
 
 12. Verification
 ================
