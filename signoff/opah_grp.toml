@@ -86,3 +86,19 @@ scheme = "other"
 from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift; the resets are held inactive while shifting"
+
+# --------------------------------------------------------------
+# Hand-off views, rebuilt by make views
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/opah_grp.lef"
+built     = "$build/views/opah_grp.lef"
+
+[[rebuilt]]
+committed = "views/opah_grp_ss.lib"
+built     = "$build/views/opah_grp_ss.lib"
+
+[[rebuilt]]
+committed = "views/opah_grp_ff.lib"
+built     = "$build/views/opah_grp_ff.lib"

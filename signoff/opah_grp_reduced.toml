@@ -98,3 +98,19 @@ scheme = "other"
 from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift; the resets are held inactive while shifting"
+
+# --------------------------------------------------------------
+# Hand-off views, rebuilt by make views VIEWS_BLOCK=reduced
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/opah_grp_reduced.lef"
+built     = "$build/reduced/views/opah_grp_reduced.lef"
+
+[[rebuilt]]
+committed = "views/opah_grp_reduced_ss.lib"
+built     = "$build/reduced/views/opah_grp_reduced_ss.lib"
+
+[[rebuilt]]
+committed = "views/opah_grp_reduced_ff.lib"
+built     = "$build/reduced/views/opah_grp_reduced_ff.lib"
