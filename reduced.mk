@@ -32,7 +32,8 @@ RED_ENV = NETLIST=$(RED_NETLIST) FLOORPLAN_DIR=$(RED_FLOORPLAN_DIR) PLACE_DIR=$(
           PLACE_DENSITY=$(RED_PLACE_DENSITY) SCAN_STITCH=0 FLOORPLAN_HOOK=$(RED_HOOK)
 
 .PHONY: reduced reduced_floorplan reduced_place reduced_cts reduced_route reduced_checks reduced_checks_bad \
-        reduced_chains reduced_chains_bad reduced_pins reduced_pins_bad reduced_signoff_frozen reduced_signoff_timing
+        reduced_chains reduced_chains_bad reduced_pins reduced_pins_bad reduced_signoff_frozen reduced_signoff_timing \
+        readme_image_reduced
 
 reduced: $(RED_FINAL_GDS)
 reduced_floorplan: $(RED_FLOORPLAN_DB)
@@ -177,3 +178,12 @@ RED_SIM = SIM_NETLIST=$(RED_FINAL_DIR)/$(DESIGN_TOP).v SIM_CHAINS=$(RED_ROUTE_DI
 reduced_scan_shift reduced_scan_shift_bad reduced_reset_sim reduced_reset_sim_bad reduced_chain_sync: \
   reduced_%: $(RED_FINAL_DEF) $(RED_ROUTE_DIR)/chains.txt
 	$(MAKE) --no-print-directory $* $(RED_SIM)
+
+# --------------------------------------------------------------
+# Small layout picture of the reduced block for the README
+# --------------------------------------------------------------
+readme_image_reduced: $(RED_FINAL_DEF)
+	mkdir -p $(RED_DIR)/img doc/images
+	IMAGE_DEF=$(RED_FINAL_DEF) IMAGE_PNG=$(RED_DIR)/img/layout_reduced_small.png IMAGE_RESOLUTION=0.7 \
+	  $(VIEW_CMD) flow/image.tcl > $(RED_DIR)/img/image.log 2>&1
+	cp $(RED_DIR)/img/layout_reduced_small.png doc/images/layout_reduced_small.png
