@@ -93,7 +93,7 @@ runs are named by their plusargs (``test=NAME``).
      - At the fast corner the SRAM inputs missed hold by 15 to 30 ps, with up to 7,000 hold cells unbudgeted.
      - serious
      - SRAMs clocked about 40 ps early from a buffer at each channel mouth; 3,500 hold cells in the budget.
-     - SRAM clock leads and fast-corner hold into the SRAMs after the clock tree and after routing (runs/sram_clock_lead.rst), and the sign-off's hold slack at FF.
+     - SRAM clock leads and fast-corner hold into the SRAMs after the clock tree and after routing (the record SRAM clock lead of the north macro row), and the sign-off's hold slack at FF.
    * - DR-15
      - North and south pins placed at fractions of the width moved by up to 8.3 um on the reduced outline.
      - minor

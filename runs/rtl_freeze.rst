@@ -8,7 +8,7 @@ RTL freeze and its outline
 =============================
 
 The RTL was frozen at commit 474c21b, after the bench, coverage and
-mutant runs had passed on it (verification_first.rst and the mutant
+mutant runs had passed on it (the record First bench, coverage and mutants, and the mutant
 figures in the README). From this commit on, an RTL change needs a reason
 from a report, a review or a failing test, and coverage runs in CI.
 

@@ -157,3 +157,29 @@ every figure above is the layout tool's. The scan shift, reset and
 equivalence checks and ``checks_bad`` were not run. The figures belong to
 the netlist of 5450849, and the trials choose the taps and cells anew on
 each run, so the choice can differ on the next netlist.
+
+4. On the netlist of the release
+================================
+
+The same rule ran in the clean-checkout build of commit 5c03222, on the
+netlist with the sampled resets (the record Clean-checkout sign-off and
+release 1.0). It kept the north row ahead of the trunk buffer through
+BUFx24_ASAP7_75t_R and the south row behind it through BUFx12_ASAP7_75t_R
+in the base block, and BUFx8 and BUFx12 in the reduced block. The leads on
+global routes after the tree, and the hold buffers that end at SRAM inputs
+after routing (scripts/hold_ends.tcl on the routed database), are given in
+the following table.
+
+=====================  ================  ================
+Figure                 Base              Reduced
+=====================  ================  ================
+North leads (ps)       41.4 to 56.1      41.0 to 56.1
+South leads (ps)       41.2 to 51.8      41.4 to 54.7
+SRAM-input hold cells  1                 51 (31 queue, 20 user table)
+Hold into the SRAMs    +22.9 ps          +30.4 ps
+=====================  ================  ================
+
+The leads and the SRAM hold are the layout tool's, at FF. The 51 cells of
+the reduced block sit on the write data of the queue and user-table
+memories, as the four cells of section 3 did, and no SRAM input misses hold
+there. Why the reduced repair padded more of them was not analysed.

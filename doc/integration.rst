@@ -1,0 +1,302 @@
+.. ============================================================
+.. integration.rst   Opah-GRP integration notes for the SoC
+.. ============================================================
+
+==============================
+Opah-GRP integration notes
+==============================
+
+1. Block and outlines
+=====================
+
+Opah-GRP is handed to the SoC as a flat hard block in ASAP7, cell
+``opah_grp``, with 20 SRAM macros inside. It is built in two outlines from the
+same scripts. The reduced outline moves the east edge in by 4% of the base
+width and keeps the other three edges (the specification, section 11). The
+two outlines are given in the following table.
+
+=========  ==================  ==========  ==========================================
+Outline    Size (um)           Area (um2)  Source
+=========  ==================  ==========  ==========================================
+Base       246.24 x 164.16     40,423      release run
+Reduced    236.412 x 164.16    38,809      release run
+=========  ==================  ==========  ==========================================
+
+The signal pins are grouped by interface and edge as given in the following
+table. Positions are pin centres along the edge, measured from the south-west
+corner, and the two layers alternate from pin to pin. The figures are those
+of the base abstract of the release run, which equals that of run V1. North,
+south and west pins of the reduced outline stand at exactly the same
+coordinates on the same layers, as the frozen comparison of the release run
+shows. Its 142
+east pins keep their order, layers and y positions on the moved edge at
+x = 236.412 um.
+
+=====================  ===================================  =====  ======  ================
+Interface              Ports                                Edge   Layers  Range (um)
+=====================  ===================================  =====  ======  ================
+Results                sch_res_valid, sch_res_ready,        west   M4, M6  y 43.98 to 84.94
+                       sch_res_data[63:0]
+Scan                   scan_in[7:0], scan_out[7:0],         west   M4, M6  y 85.55 to 96.27
+                       scan_en, scan_mode
+Core clock, reset      rst_core_n, clk_core                 west   M4, M6  y 96.88, 97.42
+Candidates             sch_cand_valid, sch_cand_ready,      west   M4, M6  y 98.12 to 120.21
+                       sch_cand_data[33:0]
+Channel write          chw_valid, chw_ready, chw_addr,      east   M4, M6  y 43.98 to 120.21
+                       chw_data
+Register port, clocks  clk_reg, rst_reg_n, reg_*,           north  M5, M7  x 14.89 to 60.20
+                       rst_tx_n, clk_tx
+Transmit bus in        txb_in_valid, txb_in_data[287:0]     north  M5, M7  x 61.55 to 209.29
+Transmit bus out       txb_out_valid, txb_out_data[287:0]   south  M5, M7  x 61.55 to 209.29
+=====================  ===================================  =====  ======  ================
+
+Each bus bit leaves on the south edge at the x of its input bit on the north
+edge. The pins total 122 west, 142 east, 372 north and 289 south, with VDD
+and VSS besides, and no pin lies on the eastern tenth of the north and south
+edges. On the west edge the order runs from sch_res_data[63] at the south
+end to sch_cand_valid at the north end, and on the east edge from
+chw_data[0] to chw_valid. The north group starts with clk_reg (M5) and
+rst_reg_n (M7) and ends with rst_tx_n (M7) and clk_tx (M5).
+
+2. Supply
+=========
+
+The block has one supply, VDD and VSS, with no switches or level shifters.
+The grid has the layers given in the following table (the specification,
+section 9.1). The M5 and M6 straps cross the SRAM macros and pick up their
+M4 rails.
+
+======  ==========  ==========  ============  ===================================
+Layer   Width (um)  Pitch (um)  Direction     Use
+======  ==========  ==========  ============  ===================================
+M1, M2  0.018       0.54        east-west     cell rails
+M5      0.12        5.4         north-south   straps, vias to the SRAM rails
+M6      0.288       5.4         east-west     straps
+M7      0.544       21.6        north-south   straps, the block's supply pins
+======  ==========  ==========  ============  ===================================
+
+The top connects to the M7 straps, which run the full height of the block.
+The base abstract holds 12 VDD and 12 VSS straps over the outline,
+in pairs 1.0 um apart starting at x = 5.13 um (VSS) and 6.67 um (VDD). The
+reduced outline keeps the same x positions and loses the
+easternmost pair, so it has 11 of each. The M1, M2, M5 and M6 ends that
+reach the edges are also part of the pins, and the top connects on M7 (the
+hand-off views document, section 2).
+
+Static IR drop was computed with ideal supplies on the M7 pins of each net
+(12 in the base, 11 in the reduced outline), on the workload at the typical
+corner. The results of the release run are given in the following table.
+
+=====  ==================  ==================  =====  ==================
+Rail   Base                Reduced             Limit  Worst point
+=====  ==================  ==================  =====  ==================
+VDD    1.01% (7.09 mV)     1.01% (7.09 mV)     3%     user table macro
+VSS    0.98% (6.88 mV)     0.98% (6.88 mV)     3%     user table macro
+=====  ==================  ==================  =====  ==================
+
+The power at which the drop was computed was 114.2 mW in the base and
+114.0 mW in the reduced block, of which 89.6 mW was in the SRAMs.
+
+3. Routing layers
+=================
+
+Signals inside the block are routed on M2 to M7. The clock trees run on M6
+and M7 above the leaves and on M2 to M4 at the leaves (run C1). M1 carries
+only cell pins and rails. The abstract makes each of M1 to M7
+and the threshold implants one obstruction over the whole outline, so the top
+reaches the block only at its pins. M8 and M9 are left to the top. The block
+has no wire on them (release run), and the top may route over the whole outline
+on those two layers.
+
+4. Clocks
+=========
+
+The three clocks are mutually asynchronous (the specification, section 2.1).
+Their insertion delays at a rising edge, from the layout sessions of the view
+build of the release run, with the 5% on-chip variation and no driver on the
+clock pin, are given in the following table as the earliest and latest clock
+pin.
+
+========  ===========  ===============  ===============  ===============  ===============
+Clock     Period (ps)  Base SS (ps)     Base FF (ps)     Reduced SS (ps)  Reduced FF (ps)
+========  ===========  ===============  ===============  ===============  ===============
+clk_core  943.3        166.1 - 323.0    111.4 - 192.3    181.9 - 332.3    112.9 - 197.3
+clk_tx    1000         258.3 - 306.9    141.3 - 171.1    253.1 - 304.5    141.1 - 167.6
+clk_reg   5000         72.4 - 86.5      41.0 - 49.4      72.4 - 86.5      40.9 - 49.4
+========  ===========  ===============  ===============  ===============  ===============
+
+The clk_core minimum is that of the SRAM clock pins, which lead the
+registers that drive them on purpose, so that the SRAM inputs meet their
+hold time. With the assumed BUFx2 driver of section 5, the sign-off of the
+release run gives the mean register arrivals of the following table.
+
+========  ==========  ==========  ============  ============
+Clock     Base SS     Base FF     Reduced SS    Reduced FF
+========  ==========  ==========  ============  ============
+clk_core  345.5 ps    194.1 ps    353.2 ps      197.2 ps
+clk_tx    333.9 ps    178.6 ps    336.6 ps      178.9 ps
+clk_reg   148.6 ps    72.5 ps     143.3 ps      70.1 ps
+========  ==========  ==========  ============  ============
+
+Clocks must be propagated at the top. With ideal clocks the timer takes the
+insertion delay out of every arc of the models.
+
+5. Port budgets and assumptions
+===============================
+
+The views assume that the outside of the block takes the share of the
+clock period given in the following table, for both input and output delay,
+with a minimum of 0 ps (the interface document, section 1). The delays are
+referred to the clock at the register nearest the mean arrival of its tree,
+so they exclude the block's insertion delay.
+
+=================  ==============  ===========  ========  ========
+Interface          Clock           Period       Input     Output
+=================  ==============  ===========  ========  ========
+Candidates         clk_core        943.3 ps     45%       45%
+Results            clk_core        943.3 ps     45%       45%
+Channel write      clk_core        943.3 ps     50%       50%
+Register port      clk_reg         5000 ps      40%       40%
+Transmit bus       clk_tx          1000 ps      55%       55%
+Scan in and out    chain's clock   its period   50%       50%
+All ports, shift   each clock      10 ns        50%       50%
+=================  ==============  ===========  ========  ========
+
+The resets are asynchronous inputs. In the functional mode each reset is
+bounded to one core period to the registers, without clock latency, and has
+no hold check. In the shift mode each reset is a timed input of its own clock
+with a two-cycle path to its handshake outputs.
+
+Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, and every input
+and output carries 5 fF. The timing models were written without the driving
+cell and with the 5 fF loads, so the top's own driver and wire stand in for
+the buffer. The hold margin of the transmit bus inputs rests on that
+assumed driver. Without it, txb_in_data[155] read -2.0 ps at SS and -1.3 ps
+at FF on the c08cdd6 layout (run V1), and this was not measured again on the
+release layout, whose worst hold with the driver is +9.4 ps in the base and
++3.9 ps in the reduced block, both on transmit bus inputs. The top must
+deliver at least the delay of the assumed driver on the bus inputs,
+and the hold arcs of the FF model carry that requirement.
+
+6. Reset and scan
+=================
+
+6.1 Reset
+---------
+
+Each clock has its own active-low reset (rst_core_n, rst_tx_n, rst_reg_n).
+Each pin is sampled by a two-stage synchronizer at every rising edge of its
+clock, so assertion and release are both synchronous (the specification,
+section 2.2). Edge 1 is the rising edge at which the first stage takes the
+new level of the pin. The handshake outputs of the domain are low after
+edge 2 of the assertion and until after edge 2 of the release, and the first
+transfer after the release is at edge 3. Transfers at edges 1 and 2 of the
+assertion complete on the port.
+
+The rules for the integrator are the following.
+
+- A reset must be held low for at least 4 cycles of its own clock.
+- At power-up the pin must be low when the clock starts, the clock must run
+  for at least 4 cycles with the pin low, and the neighbours on each port
+  must leave reset no earlier than the block.
+- A core reset loses every candidate whose result word was not taken by
+  edge 2 and possibly the last channel word accepted before edge 3, and a
+  transmit reset loses the bus words taken at edges 1 and 2. The senders
+  give them again after the reset.
+- After any reset that meets a register access, the master keeps reg_req
+  low until both resets have ended and reg_ack has been low for 8 clk_reg
+  cycles, and only then repeats the access.
+
+6.2 Scan
+--------
+
+In functional use scan_mode and scan_en are held low. In the shift mode all
+three clocks run at 10 ns with 300 ps setup uncertainty. scan_mode bypasses
+the reset synchronizers, and scan_en drives the scan inputs and the clock
+gates' test enables (the specification, sections 2.3 and 10). The eight
+chains are given in the following table, with their lengths in both blocks
+of the release run.
+
+=====  ========  =================================  ==========
+Chain  Clock     Flip-flops                          Length
+=====  ========  =================================  ==========
+0-4    clk_core  core flip-flops in five strips      1359 each,
+                                                     1358 in 4
+5      clk_tx    first transmit stage                289
+6      clk_tx    second transmit stage               289
+7      clk_reg   register-port flip-flops            81
+=====  ========  =================================  ==========
+
+No chain mixes clocks. Every scan flip-flop has only an inverted output, so
+each stage inverts the shifted data, and the pattern generator must count
+the inversions along each chain. The reset synchronizers are not scanned.
+
+The tester must keep every reset inactive while scan_en is high and change
+a reset only with scan_en low. Before scan_mode falls, each reset pin must
+be steady for at least 3 rising edges of its running clock.
+
+7. SRAM estimates
+=================
+
+The 20 SRAM macros (fakeram_256x64, fakeram7_256x34, fakeram7_128x64) have a
+typical timing view only. Both corners take it with 10% on-chip variation,
+against 5% for the standard cells. Every timing figure through the macros
+is therefore an estimate, and so are the SRAM power and the IR drop. In the
+timing models the arcs of clk_core, whose minimum period includes the SRAM
+read paths, and of sch_res_ready, which reaches an SRAM input, are marked as
+estimates.
+
+8. Views
+========
+
+The views are made from the routed layout by the view build (the hand-off
+views document, section 1). Those of the reduced outline carry
+``opah_grp_reduced`` in their file names and the same cell name. The views
+and their use at the top are given in the following table.
+
+======================  ===============================  ========================================
+View                    Use                              Caveats
+======================  ===============================  ========================================
+opah_grp.lef            placement and top routing        obstruction over the whole outline on
+                                                         M1 to M7; connect to VDD and VSS on M7
+opah_grp_ss.lib,        top timing in the functional     propagated clocks; no derate on clock
+opah_grp_ff.lib         mode, setup with SS, hold        to output or tree paths, so the top's
+                        with FF                          OCV applies; resets have a setup arc
+                                                         against clk_core; scan_en and scan_mode
+                                                         have no arcs; no shift-mode model
+opah_grp_ss.spef,       flat timing with the final       one rule set serves both corners
+opah_grp_ff.spef        netlist
+opah_grp_func.sdc,      constraints as timed on the      port delays refer to an internal
+opah_grp_shift.sdc      layout, per mode                 register pin
+opah_grp.v              flat timing, gate simulation,    fillers and taps included; simulation
+                        equivalence                      needs SRAM models other than the kit's
+                                                         (the specification, section 5.2)
+opah_grp.gds            merge at the top                 the SRAMs are left as their LEF pins,
+                                                         and the top merges their layout
+======================  ===============================  ========================================
+
+The models agree with the flat timing of the layout to within 0.01 ps on the
+input checks and 0.3 ps on the outputs, except clk_core to chw_ready at SS,
+which the model gives 5.4 ps (0.9%) slow. These comparisons were made on
+run V1 and not repeated on the release layout. Their setup and hold arcs
+include the block's own on-chip variation but no clock uncertainty, so the
+top adds its own.
+
+The committed abstracts and timing models of both blocks come from the
+release run, whose sign-off holds them to the views it rebuilt.
+
+9. Runs
+=======
+
+The figures above come from the runs given in the following table.
+
+=======  ==========================================  ========  ======================================
+Run      Content                                     Commit    Record
+=======  ==========================================  ========  ======================================
+release  clean-checkout build and whole sign-off of  5c03222   Clean-checkout sign-off and release
+         both blocks, views rebuilt, SIGNOFF PASS              1.0
+         for each
+V1       view build from the freeze layout           c08cdd6   hand-off views document, section 4
+C1       clock trees and routing of the freeze       c08cdd6   Clock trees, routing and GDS of the
+         layout                                                base block, sections 1 to 3
+=======  ==========================================  ========  ======================================
