@@ -238,9 +238,10 @@ checks_bad: $(FINAL_DEF)
 signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
-# Both blocks to GDS with their views, then the whole sign-off of
-# each and the project's own checks on its final netlist; a miss of
-# either fails unless signoff/pending lists it.
+# The 1.0 blocks and their ECO blocks to GDS with their views, then
+# the whole sign-off of each configuration, two side by side, and
+# the project's own checks on each final netlist. A miss of any
+# fails unless signoff/pending lists it.
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
@@ -250,24 +251,50 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
              reduced_chain_sync:reduced_chain_sync reduced_checks:reduced_checks \
              reduced_checks_bad:reduced_checks_bad
 
+SIGNOFF_PAIR_JOBS = 7
+SIGNOFF_PAIRS = "$(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff" \
+                "$(DESIGN_TOP)_reduced:$(RED_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff"
+
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views VIEWS_BLOCK=eco
+	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced_eco
 	@status=0; \
-	$(SIGN_CMD) --out $(BUILD)/signoff || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=""; \
+	  for entry in $$pair; do \
+	    config=$${entry%%:*}; out=$${entry#*:}; \
+	    $(call CONFIG_CMD,$$config,$(SIGNOFF_PAIR_JOBS)) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for entry in $$pair; do cat $${entry#*:}.log; done; \
+	done; \
 	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
-	$(RED_SIGN_CMD) --out $(RED_DIR)/signoff || status=1; \
 	bash scripts/own_checks.sh $(RED_OWN_CHECKS) || status=1; \
+	bash scripts/own_checks.sh $(ECO_OWN_CHECKS) || status=1; \
+	bash scripts/own_checks.sh $(RED_ECO_OWN_CHECKS) || status=1; \
 	exit $$status
 
-# The release bars of both configurations on the blocks that the
-# whole sign-off judged
+# The release bars of the four configurations on the blocks that
+# the whole sign-off judged, two side by side
 release: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
+	$(MAKE) --no-print-directory eco
 	@status=0; \
-	$(RELEASE_CMD) --out $(BUILD)/release || status=1; \
-	$(RED_RELEASE_CMD) --out $(RED_DIR)/release || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=""; \
+	  for entry in $$pair; do \
+	    config=$${entry%%:*}; out=$${entry#*:}; out=$${out%/signoff}/release; \
+	    $(call CONFIG_CMD,$$config,$(SIGNOFF_PAIR_JOBS)) --release --out $$out > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for entry in $$pair; do out=$${entry#*:}; cat $${out%/signoff}/release.log; done; \
+	done; \
 	exit $$status
 
 clean:
@@ -281,3 +308,9 @@ include reduced.mk
 
 # Hand-off views
 include views.mk
+
+# Release 1.1 ECO on both blocks
+include eco.mk
+
+# Read-only probes of the 1.0 clock arrivals and hold
+include hold_probe.mk

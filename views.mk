@@ -18,6 +18,13 @@ VIEWS_NAME   = $(DESIGN_TOP)_$(VIEWS_BLOCK)
 VIEWS_MAKE   = views VIEWS_BLOCK=$(VIEWS_BLOCK)
 endif
 
+# The ECO blocks have shift constraints of their own
+ifneq ($(filter eco reduced_eco,$(VIEWS_BLOCK)),)
+VIEWS_SHIFT_SDC = $(ECO_SHIFT_SDC)
+else
+VIEWS_SHIFT_SDC = $(SHIFT_SDC)
+endif
+
 VIEWS_DIR     = $(VIEWS_LAYOUT)/views
 VIEWS_BASE    = $(VIEWS_DIR)/$(VIEWS_NAME)
 VIEWS_LAYOUTS = $(VIEWS_LAYOUT)/route/$(DESIGN_TOP).odb $(VIEWS_LAYOUT)/final/$(DESIGN_TOP).v \
@@ -44,7 +51,7 @@ views_reduced:
 $(VIEWS_DIR)/inputs.sha256: FORCE
 	@for file in $(VIEWS_LAYOUTS); do \
 	  test -f $$file || { echo "views: no $$file; the layout must be finished first"; exit 1; }; done
-	$(call stamp,$(VIEWS_LAYOUTS) $(SDC_FILES) $(VIEWS_SCRIPTS),$(VIEWS_NAME) $(SYNTH_FLAVORS))
+	$(call stamp,$(VIEWS_LAYOUTS) $(SDC_FILES) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPTS),$(VIEWS_NAME) $(SYNTH_FLAVORS))
 
 # The timing model counts the clock ports' driving cell into every
 # arc, so the model is written from a copy without it. A driving
@@ -77,7 +84,7 @@ $(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%.spef: $(VIEWS_SDC) $(VIEWS_DIR)/inputs.sha25
 # Abstract, constraints of each mode, netlist and GDS
 # --------------------------------------------------------------
 $(VIEWS_BASE).lef $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc &: $(VIEWS_SPEF)
-	$(LAYOUT_CMD) $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
+	SHIFT_SDC=$(VIEWS_SHIFT_SDC) $(LAYOUT_CMD) $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
 	  { grep -E "Error|ERROR" $(VIEWS_DIR)/abstract.log | tail -20; exit 1; }
 	@if grep -E "$(SDC_FAULTS)" $(VIEWS_DIR)/abstract.log; then echo "views: a constraint matched nothing"; exit 1; fi
 

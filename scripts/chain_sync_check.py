@@ -2,7 +2,7 @@
 # ==============================================================
 # chain_sync_check.py   Reset synchronizer stages stay out of scan
 # ==============================================================
-"""Usage: chain_sync_check.py CHAINS.txt NETLIST.v
+"""Usage: chain_sync_check.py CHAINS.txt NETLIST.v [SYNCHRONIZER...]
 
 Fails when a cell of a reset synchronizer is named in the chain list,
 when one of its flip-flops is a scan flip-flop or has a scan pin, when
@@ -92,8 +92,10 @@ def first_stage_path(cells, loads, first, second):
 
 
 def main():
-    if len(sys.argv) != 3:
+    global SYNCHRONIZERS
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
+    SYNCHRONIZERS += tuple(sys.argv[3:])
     entries = read_chains(sys.argv[1])
     cells, loads = read_netlist(sys.argv[2])
     failures = []
