@@ -193,3 +193,40 @@ in the following table in the same form.
      - minor
      - The interface now states five clk_reg cycles.
      - test=regport: reg_ack falls within five clk_reg cycles after reg_req falls (the longest seen is four). The extra synchronizer cycle is not modelled.
+
+4. Review of the release 1.1 ECO
+================================
+
+The findings of the review of the plan of the functional ECO of release 1.1
+(specification section 13) are listed in the following table in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - An arming flag set by any low request: clk_reg starts late, the core arms on req_in at 0, then at clk_reg edges 1 and 2 the clk_reg reset synchronizer still holds its power-up value, req_in loads a random reg_req of 1, and the core performs a random access. The stray access of the release stays.
+     - serious
+     - Revision 1.1 (specification sections 2.2 and 13): the core acts on the request only while a clk_core copy of the rst_reg_n pin (two plain flip-flops without reset) is high. The pin is low until clk_reg has run four cycles, so req_in has been cleared first. No arming flag is used.
+     - Power-up case powerup_early (make eco_bench_release, eco_bench_patched and eco_powerup_netlist): req_in at 0, reg_req high at the first two clk_reg edges and the clk_reg reset synchronizer at 1; fails on the 1.0 RTL, passes on the patched RTL and on both ECO netlists (runs/eco_1_1.rst).
+   * - DR-29
+     - Taking the reset off the request synchronizer changes the D logic of two existing flip-flops that the planned cone does not include, so the equivalence of the ECO netlist with the patched RTL fails; keeping the reset and counting edges adds flip-flops that the frozen except list does not name.
+     - serious
+     - The request synchronizer, req_in and the request fields are unchanged; a request held across a core reset is still repeated, as the specification allows. The edit is two new flip-flops and one gate.
+     - Sign-off checks equiv and rtl of both ECO configurations, and frozen with the two added clock sinks as its only exceptions (runs/eco_1_1.rst).
+   * - DR-30
+     - A new scan flop stitched into the nearest chain by location lands in different chains or positions in the base and reduced outlines, which were placed apart, so the two 1.1 blocks would ship different scan netlists with no check to see it.
+     - serious
+     - The new stages stay out of scan like the other reset synchronizer stages, and the edit is made by instance name; both outlines keep the 1.0 chains.
+     - make eco_chains (chain lists of both ECO blocks against 1.0), eco_chain_sync and reduced_eco_chain_sync (new stages out of scan, first stage feeds only its second), and the scan shift simulation on both ECO netlists.
+   * - DR-31
+     - A power-up case with random request fields fails on the 1.0 RTL in about 0.2% of seeds, since most stray accesses leave no trace, so the fix would go untested.
+     - serious
+     - Both power-up cases set the fields to a write that leaves a trace (all users enabled by the first enable word) and read every enable word back after both resets.
+     - Power-up cases powerup_late and powerup_early, each seen failing on the 1.0 RTL and passing on the patched RTL (make eco_bench_release and eco_bench_patched; runs/eco_1_1.rst).

@@ -96,6 +96,13 @@ next read. The acknowledge falls within five clk_reg cycles after reg_req
 falls, because the core ends an access before it drops its done level and
 performs each access once while reg_req stays high.
 
+From revision 1.1 the block acts on reg_req only after the clk_reg side has
+been reset. The core takes a request no earlier than core edge 3 after the
+first core edge that takes the rst_reg_n pin high, so no start state of the
+request register or of the fields can cause an access at power-up, whatever
+order the clocks start in (specification section 2.2). A master that follows
+the power-up and reset rules sees no other change.
+
 3. Registers
 ============
 

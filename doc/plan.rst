@@ -147,6 +147,30 @@ The pin must therefore be low when the clock starts, the clock must run for at
 least 4 cycles with the pin low, and the neighbours on each port must leave
 reset no earlier than the block, so that they never sample those values.
 
+This rule orders each clock with its own reset but not the clocks with one
+another. In revision 1.0 the core acted on the synchronized register request
+from edge 3 of the release of rst_core_n, whatever the state of the clk_reg
+side. If clk_reg started only after that release, or if rst_core_n was released
+while the clk_reg reset synchronizer still held its power-up value (clk_reg
+edges 1 and 2 of its first reset), a random request register and random request
+fields could make the core perform one register access that no master made.
+Revision 1.1 replaces that rule. The rst_reg_n pin is copied into clk_core by
+two plain flip-flops without reset (u_reg.u_sync_reg_reset), and the core acts
+on the request only while the copy is high. The copy follows the pin at the
+second core edge that takes its new level. The first core edge at which an
+access can start is therefore the later of edge 3 of the release of rst_core_n
+and core edge 3 after the first core edge that takes rst_reg_n high, and the
+request itself cannot arrive earlier than clk_reg edge 3 of the release of
+rst_reg_n plus two core edges. At power-up the pin is low while clk_reg runs
+its first 4 cycles, so the request register is cleared before the copy rises,
+and no start state of either domain can cause an access. The copy starts at a
+random value but holds the pin's level within two core edges, while rst_core_n
+is still low under the power-up rule. A reset of clk_reg alone drops the gated
+request at core edge 2 after the pin is first taken low, where 1.0 dropped it
+two clk_reg edges later, and the master's rule below covers both. The request
+synchronizer, the request register and the request fields are unchanged, so a
+request held across a core reset is still performed again after the release.
+
 A reset of one domain does not disturb the others, with two exceptions at the
 register port, which spans clk_core and clk_reg. A register access that
 overlaps rst_core_n or rst_reg_n may be performed once, twice or not at all,
@@ -785,3 +809,58 @@ specification by a different author than the RTL. The bench runs, their
 checks and the review findings they cover are listed in the review table of
 the design review document. The block is flat, so the flat timing across a
 hierarchy that the requirements ask for does not apply.
+
+13. Functional ECO of release 1.1
+=================================
+
+Release 1.1 adds the request arming of section 2.2 to both routed 1.0 blocks
+as a late functional change. The released RTL, scripts, constraints and bench
+stay as they are, so that the build remakes both 1.0 databases. The RTL change
+and the bench change are patches that the build applies to copies, and the
+patched RTL is synthesized with the release's synthesis script; that netlist is
+the reference of the ECO blocks' equivalence check. One edit script changes
+each routed 1.0 database by instance name, so that the edit is the same in both
+outlines:
+
+- two flip-flops, u_reg.u_sync_reg_reset.stage1 (a flip-flop with a true output,
+  so that both stages keep the RTL's polarity without an inverter) and
+  u_reg.u_sync_reg_reset.stage2, clocked by the clock leaf of the request
+  synchronizer's second stage, with the first stage's D on the buffered
+  rst_reg_n pin net;
+- one OR gate, u_reg.u_request_gate, on the inverted request net, which takes
+  every load of that net but the scan input of the next flip-flop in its chain.
+
+The new cells are placed on filler sites next to the request synchronizer, and
+every other cell is locked during legalization. Only the changed nets are
+routed again. Hold and slew repair may touch only those nets, and the stage
+stops if a changed net misses either. The new stages stay out of the scan
+chains like the other reset synchronizer stages.
+
+The targets of the ECO are given in the following table. The run record of
+release 1.1 gives the measured value of each.
+
+===============================  =====================================================
+Item                             Target
+===============================  =====================================================
+New logic                        two flip-flops and one gate; every buffer that repair
+                                 adds counted and named
+Start cells                      none removed; only cells next to the new ones moved,
+                                 counted
+Rerouted nets                    counted; each is a changed net or lies next to one
+Scan chains                      every chain of both outlines equal to 1.0
+Timing                           every release limit met in both modes at both
+                                 corners; worst setup and hold of the changed cone
+                                 quoted before and after
+Hand-off views                   rebuilt for both ECO blocks; abstract equal to 1.0;
+                                 timing model differences explained
+Power-up cases                   both fail on the 1.0 RTL and pass on the patched RTL
+                                 and on both ECO netlists
+===============================  =====================================================
+
+Each ECO block has its own sign-off configuration with the release's limits.
+Its frozen table starts from that block's routed 1.0 layout and keeps ports,
+pins, pin order, outline, placement and clock tree, with the two added clock
+sinks excepted. The shift mode adds one constraint file, which takes the hold
+check off the new path from rst_reg_n, and functional mode bounds that path
+through the release's reset bound.
+
