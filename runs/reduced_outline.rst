@@ -10,9 +10,9 @@ Reduced outline built from the frozen base
 The reduced block has its east edge 4% of the base width further in, at
 236.412 um (4,378 sites), with the height of 164.16 um unchanged. It
 holds the base's scan-inserted netlist and its eight chains, rebuilt on
-the new outline by the base's own stage scripts. The trial build is
-/var/cache/opah_build/red1. Its base is a copy of the finished base build
-fz2, made from the inputs of commit c08cdd6. The reduced stages ran with
+the new outline by the base's own stage scripts. The trial build
+starts from a copy of the finished base build of commit c08cdd6 (all
+stages to the routed base). The reduced stages ran with
 the flow scripts and constraints of commit d90f244 and the stage's own
 changes, on four threads.
 
@@ -74,7 +74,8 @@ pins or removing inverters. The reduced layout then carries the base's
 3. Results
 ==========
 
-The figures of the base (fz2) and of the reduced block (red1) are
+The figures of the base (route stage of the c08cdd6 build) and of the
+reduced block (the trial's route stage) are
 compared in the following table. Setup is at the slow corner and hold at
 the fast corner in the functional mode, except at placement, which is
 timed at the slow corner alone with ideal clocks. Routed figures are on
@@ -111,7 +112,7 @@ netlist to the GDS the stage took 4 minutes 11 seconds.
 
 The checks of the reduced block and their results are listed in the
 following table. The sign-off ran by group, with the reduced block's own
-configuration and ``-D build=/var/cache/opah_build/red1``.
+configuration, on the trial build of the reduced stages.
 
 =========================  ================================================================
 Check                      Result
@@ -139,9 +140,9 @@ the pins check fails on the 142 channel-write pins alone, for example::
                  is M4 236.328 113.136 236.412 113.16)
 
 With the scripts of this stage and default settings, the base floorplan
-and placement of commit c08cdd6 were rebuilt from fz2's synthesized
-netlist. Their DEF, netlist, chain list and summaries are byte for byte
-those of fz2.
+and placement of commit c08cdd6 were rebuilt from that build's
+synthesized netlist. Their DEF, netlist, chain list and summaries are
+byte for byte those of the c08cdd6 build.
 
 5. Not run and open
 ===================

@@ -46,8 +46,8 @@ case without that bound must fail it (make check_constraints_bad).
 =========
 
 The checks of the change are given in the following table. Each was run on
-the build of commit ad659be with the flow edits of that day (build folder
-b7), and again in the whole sign-off of the release record.
+the build of commit ad659be with the flow edits of that day (all stages
+to the routed block), and again in the whole sign-off of the release record.
 
 =========================================  ===========================================  ========
 Check                                      What it shows                                 Result
@@ -62,7 +62,7 @@ Same runs on the pre-change RTL            reset_core, reset_txreg, reset_all,  
                                            changed between clock edges")
 Four-state netlist simulation              from X, 4- and 11-cycle resets, outputs       pass
                                            only after own rising edges
-Same on the pre-change netlist (fz2)       sch_cand_ready and chw_ready fall at the      fail
+Same on the c08cdd6 netlist                sch_cand_ready and chw_ready fall at the      fail
                                            pin's edge
 Scan shift with each reset asserted        reset values unloaded, 37,265 bits shifted,   pass
                                            scan exit unchanged at scan_mode low

@@ -7,6 +7,6 @@ clock_tree_route,cts,47502,7198.3,50.9,6.1,0.0,7.6,,,freeze outline 246.24 x 164
 clock_tree_route,route,48052,7241.9,51.0,19.0,0.0,9.8,0,0,extracted; global route overflow 0; 1260 hold cells (22 on SRAM inputs); SRAM hold +24.5 ps; shift hold +9.8 ps; 582811 fillers
 sram_clock_lead,route,47726,,,13.8,0.0,9.7,0,0,netlist of 5450849; both trunk taps and four row buffers tried per row; SRAM-input hold cells 22 to 4
 reduced_outline,route,48198,7244.4,53.1,19.9,0.0,10.0,0,0,trial from the c08cdd6 base; frozen and timing groups pass
-reset_sync,route,47665,7209.1,50.9,17.6,0.0,10.0,0,0,build b7 of ad659be; resets sampled at edges; whole sign-off 28 passed (record moved)
+reset_sync,route,47665,7209.1,50.9,17.6,0.0,10.0,0,0,build of ad659be (all stages to route); resets sampled at edges; whole sign-off 28 passed (record moved)
 release_1_0,route,47765,7065.4,51.0,23.9,0.0,9.4,0,0,base of 5c03222 from a clean checkout; sign-off figures; SIGNOFF PASS
 release_1_0_reduced,route,48114,7070.0,53.1,23.5,0.0,3.9,0,0,reduced of 5c03222 from the routed base; sign-off figures; SIGNOFF PASS

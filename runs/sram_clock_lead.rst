@@ -7,12 +7,11 @@
 SRAM clock lead of the north macro row
 ======================================
 
-The runs below were made in the build folder
-/var/cache/opah_build/ctslead on commit 5450849, with only the clock tree
-script changed. Synthesis, floorplan and placement were copied from the
-build folder fz2, so every figure is measured on the synthesized netlist
-of 5450849 (sha256 848e7172d2bd...), before the reset synchronizer
-change. The figures are to be taken again on the next netlist.
+The runs below were made on commit 5450849 with only the clock tree
+script changed. They start from the synthesis, floorplan and placement
+stages of the 5450849 build, so every figure is measured on the
+synthesized netlist of 5450849 (sha256 848e7172d2bd...), before the reset
+synchronizer change. The figures are to be taken again on the next netlist.
 
 1. Cause
 ========
@@ -73,7 +72,7 @@ both were still BUFx12_ASAP7_75t_R after routing.
 A first version kept the pair whose mean lead was nearest the aim. It
 chose BUFx8 for both rows and gave leads of 35.1 to 48.7 ps, but the
 router's hold repair then padded 27 SRAM inputs, 25 of them on the queue
-RAM (build subfolders cts_mean and route_mean).
+RAM (clock tree and route stages of that trial on the same 5450849 build).
 
 3. Result
 =========
@@ -81,8 +80,8 @@ RAM (build subfolders cts_mean and route_mean).
 The lead of every channel buffer's macros over the mean clk_core
 register arrival at the fast corner is given in the following table,
 from global routes after the tree and from extracted wires after routing.
-The base after routing is the fz2 route, which was made from a clock tree
-database identical to the base run here.
+The base after routing is the route stage of the 5450849 build, which
+was made from a clock tree database identical to the base run here.
 
 ===============  =====  ========  ========  ========  ========
 Channel buffer   Row    Tree,     Tree,     Routed,   Routed,
@@ -158,7 +157,7 @@ equivalence checks and ``checks_bad`` were not run. The figures belong to
 the netlist of 5450849, and the trials choose the taps and cells anew on
 each run, so the choice can differ on the next netlist.
 
-4. On the netlist of the release
+5. On the netlist of the release
 ================================
 
 The same rule ran in the clean-checkout build of commit 5c03222, on the
