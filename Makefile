@@ -239,8 +239,8 @@ signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
 # The 1.0 blocks and their ECO blocks to GDS with their views, then
-# the whole sign-off of each configuration, two side by side, and
-# the project's own checks on each final netlist. A miss of any
+# the whole sign-off of each configuration and the project's own
+# checks on each final netlist. A miss of any
 # fails unless signoff/pending lists it.
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
@@ -251,9 +251,10 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
              reduced_chain_sync:reduced_chain_sync reduced_checks:reduced_checks \
              reduced_checks_bad:reduced_checks_bad
 
-SIGNOFF_PAIR_JOBS = 7
-SIGNOFF_PAIRS = "$(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff" \
-                "$(DESIGN_TOP)_reduced:$(RED_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff"
+# One whole sign-off at a time: two side by side, with netlist
+# simulations beside them, ran out of memory.
+SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
+               $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff
 
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
@@ -263,15 +264,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_BLOCK=eco
 	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced_eco
 	@status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  pids=""; \
-	  for entry in $$pair; do \
-	    config=$${entry%%:*}; out=$${entry#*:}; \
-	    $(call CONFIG_CMD,$$config,$(SIGNOFF_PAIR_JOBS)) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for entry in $$pair; do cat $${entry#*:}.log; done; \
+	for entry in $(SIGNOFF_RUNS); do \
+	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) --out $${entry#*:} || status=1; \
 	done; \
 	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
 	bash scripts/own_checks.sh $(RED_OWN_CHECKS) || status=1; \
@@ -280,20 +274,14 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 # The release bars of the four configurations on the blocks that
-# the whole sign-off judged, two side by side
+# the whole sign-off judged
 release: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
 	$(MAKE) --no-print-directory eco
 	@status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  pids=""; \
-	  for entry in $$pair; do \
-	    config=$${entry%%:*}; out=$${entry#*:}; out=$${out%/signoff}/release; \
-	    $(call CONFIG_CMD,$$config,$(SIGNOFF_PAIR_JOBS)) --release --out $$out > $$out.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for entry in $$pair; do out=$${entry#*:}; cat $${out%/signoff}/release.log; done; \
+	for entry in $(SIGNOFF_RUNS); do \
+	  out=$${entry#*:}; \
+	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) --release --out $${out%/signoff}/release || status=1; \
 	done; \
 	exit $$status
 
