@@ -38,7 +38,7 @@ RED_SIGN_CMD  = $(SIGN_TOOL) run signoff/$(DESIGN_TOP)_reduced.toml -D build=$(B
 RELEASE_CMD   = $(SIGN_TOOL) run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release
 RED_RELEASE_CMD = $(SIGN_TOOL) run signoff/$(DESIGN_TOP)_reduced.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release
 
-# Any configuration by name, for runs side by side: CONFIG_CMD(NAME,JOBS)
+# Any configuration by name: CONFIG_CMD(NAME,JOBS)
 CONFIG_CMD    = $(SIGN_TOOL) run signoff/$(1).toml -D build=$(BUILD) -j $(2)
 
 # --------------------------------------------------------------
