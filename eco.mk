@@ -11,7 +11,8 @@ ECO_SYNTH_DIR  = $(BUILD)/eco_synth
 ECO_NETLIST    = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_DESIGN     = $(ECO_SRC_DIR)/design.json
 ECO_RTL_FILES  = $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
-ECO_PATCHES    = eco/rtl.patch eco/bench.patch
+ECO_PATCHES    = eco/rtl.patch eco/bench.patch eco/powerup.patch
+ECO_BENCH_DIR  = $(ECO_SRC_DIR)/signoff
 ECO_SHIFT_SDC  = constraints/$(DESIGN_TOP)_eco_shift.sdc
 ECO_SCRIPTS    = $(addprefix flow/,corners.tcl checks.tcl eco.tcl eco_finish.tcl eco_cone.tcl stage_report.tcl)
 
@@ -21,7 +22,7 @@ ECO_CONFIG     = signoff/$(DESIGN_TOP)_eco.toml
 RED_ECO_CONFIG = signoff/$(DESIGN_TOP)_reduced_eco.toml
 
 .PHONY: eco eco_src eco_synth eco_base eco_reduced eco_chains eco_bench_release eco_bench_patched eco_bench_ci \
-        eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release eco_rerouted reduced_eco_rerouted eco_rerouted_bad \
+        eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release eco_rerouted reduced_eco_rerouted eco_rerouted_bad \
         eco_finish_bad eco_checks reduced_eco_checks eco_chain_sync reduced_eco_chain_sync eco_chain_sync_bad
 
 eco: eco_base eco_reduced
@@ -34,11 +35,18 @@ eco_synth: $(ECO_NETLIST)
 $(ECO_SRC_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) design.json $(ECO_PATCHES) scripts/eco_design.py)
 
+# The sign-off bench takes the port-level bench change alone; the
+# power-up runs take both bench patches.
 $(ECO_DESIGN): $(ECO_SRC_DIR)/inputs.sha256
-	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb
+	rm -rf $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)
 	cp -r rtl tb $(ECO_SRC_DIR)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch -s < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC_DIR) > $@
+	cp -r tb $(ECO_BENCH_DIR)/
+	patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch -s < eco/rtl.patch
+	patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch -s < eco/bench.patch
+	patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch -s < eco/powerup.patch
+	patch -d $(ECO_BENCH_DIR) -p1 --no-backup-if-mismatch -s < eco/bench.patch
+	python3 scripts/eco_design.py design.json $(ECO_SRC_DIR) $(ECO_BENCH_DIR) > $@
 
 # --------------------------------------------------------------
 # Synthesis of the patched RTL with the release's script
@@ -201,6 +209,7 @@ reduced_eco_checks: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds
 # Own checks of the ECO blocks, run by make signoff
 # --------------------------------------------------------------
 ECO_OWN_CHECKS = eco_bench_release:eco_bench_release eco_bench_patched:eco_bench_patched \
+             eco_arming_release:eco_arming_release \
              eco_powerup_netlist_release:eco_powerup_netlist_release \
              eco_powerup_netlist:eco_powerup_netlist \
              eco_scan_shift:eco_scan_shift eco_scan_shift_bad:eco_scan_shift_bad \
@@ -234,3 +243,21 @@ eco_powerup_netlist_release: $(ECO_DESIGN) $(FINAL_DEF) $(RED_FINAL_DEF)
 	$(ECO_BENCH) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(ECO_DIR)/powerup_release expect_fail
 	$(ECO_BENCH) --netlist $(RED_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(RED_ECO_DIR)/powerup_release \
 	  expect_fail
+
+# --------------------------------------------------------------
+# Port-level arming case of the sign-off bench on the 1.0 RTL
+# --------------------------------------------------------------
+# test=reset_txreg raises a write at edge 2 of a clk_reg reset; the
+# 1.0 RTL performs it, so the run must fail at that check.
+eco_arming_release: $(ECO_DESIGN) $(SIM_DIR)/cells.v
+	@mkdir -p $(ECO_SRC_DIR)/arming_release
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  print("\n".join(["$(ECO_BENCH_DIR)/tb/models/ICGx1_ASAP7_75t_R.sv"] + d["files"] + \
+	  ["$(ECO_BENCH_DIR)/" + f for f in d["bench"]["files"]]))' > $(ECO_SRC_DIR)/arming_release/files.f
+	$(NETLIST_SIM) -v $(SIM_DIR)/cells.v -f $(ECO_SRC_DIR)/arming_release/files.f --top opah_grp_tb --seed 1 \
+	  +test=reset_txreg > $(ECO_SRC_DIR)/arming_release/reset_txreg.log 2>&1 || true
+	@if grep -q "^BENCH FAIL" $(ECO_SRC_DIR)/arming_release/reset_txreg.log && \
+	    grep -m 1 "USER_EN\[1\] reads" $(ECO_SRC_DIR)/arming_release/reset_txreg.log; \
+	  then echo "eco_arming_release: the 1.0 RTL fails at the arming check as it must"; \
+	  else tail -5 $(ECO_SRC_DIR)/arming_release/reset_txreg.log; \
+	    echo "eco_arming_release: the 1.0 RTL did not fail at the arming check"; exit 1; fi
