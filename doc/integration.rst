@@ -199,6 +199,15 @@ The rules for the integrator are the following.
 - At power-up the pin must be low when the clock starts, the clock must run
   for at least 4 cycles with the pin low, and the neighbours on each port
   must leave reset no earlier than the block.
+- The 1.0 blocks need one more rule at power-up, which their specification
+  does not state: clk_reg must run its first 4 cycles with rst_reg_n low
+  before rst_core_n is released. Otherwise the core can perform one register
+  access that no master made (the power-up cases of release 1.1 show it).
+  That the order is enough follows from the RTL and was not simulated. The ECO blocks of release 1.1 need no such
+  order. Their core acts on a request only while a clk_core copy of the
+  rst_reg_n pin is high, so the first access can start no earlier than core
+  edge 3 after the first core edge that takes rst_reg_n high (the
+  specification, section 2.2, revision 1.1).
 - A core reset loses every candidate whose result word was not taken by
   edge 2 and possibly the last channel word accepted before edge 3, and a
   transmit reset loses the bus words taken at edges 1 and 2. The senders
@@ -284,6 +293,16 @@ top adds its own.
 
 The committed abstracts and timing models of both blocks come from the
 release run, whose sign-off holds them to the views it rebuilt.
+
+The ECO blocks of release 1.1 have the same views under the names
+``opah_grp_eco`` and ``opah_grp_reduced_eco``, with the cell name
+``opah_grp``. Their abstracts equal the 1.0 abstracts, so a top placed and
+routed around a 1.0 block takes the ECO block without change. Their timing
+models add a setup arc of rst_reg_n against clk_core and move the
+rst_reg_n arc against clk_reg by up to 19 ps and the clk_core minimum pulse
+width by up to 8 ps (the hand-off views document, section 5). The ECO
+blocks keep the 1.0 pins, supply, clock trees but for two sinks, and scan
+chains.
 
 9. Runs
 =======
