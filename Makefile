@@ -251,26 +251,10 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
              reduced_chain_sync:reduced_chain_sync reduced_checks:reduced_checks \
              reduced_checks_bad:reduced_checks_bad
 
-# Two whole sign-offs side by side at 7 jobs each; nothing else may
-# run beside them, since with netlist simulations beside them the
-# machine ran out of memory.
-SIGNOFF_PAIR_JOBS = 7
-SIGNOFF_PAIRS = "$(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff" \
-                "$(DESIGN_TOP)_reduced:$(RED_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff"
-
-# pair_runs FLAGS, OUT_SUFFIX: each pair side by side, logs after
-define pair_runs
-	for pair in $(SIGNOFF_PAIRS); do \
-	  pids=""; \
-	  for entry in $$pair; do \
-	    out=$${entry#*:}; out=$${out%/signoff}/$(2); \
-	    $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_PAIR_JOBS)) $(1) --out $$out > $$out.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for entry in $$pair; do out=$${entry#*:}; cat $${out%/signoff}/$(2).log; done; \
-	done
-endef
+# One whole sign-off at a time: two side by side ran out of memory
+# (48 GB), each run's own process holding about 8 GB.
+SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
+               $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff
 
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
@@ -280,7 +264,9 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory views VIEWS_BLOCK=eco
 	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced_eco
 	@status=0; \
-	$(call pair_runs,$(SIGNOFF_FLAGS),signoff); \
+	for entry in $(SIGNOFF_RUNS); do \
+	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) --out $${entry#*:} || status=1; \
+	done; \
 	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
 	bash scripts/own_checks.sh $(RED_OWN_CHECKS) || status=1; \
 	bash scripts/own_checks.sh $(ECO_OWN_CHECKS) || status=1; \
@@ -293,7 +279,10 @@ release: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reduced
 	$(MAKE) --no-print-directory eco
 	@status=0; \
-	$(call pair_runs,--release,release); \
+	for entry in $(SIGNOFF_RUNS); do \
+	  out=$${entry#*:}; \
+	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) --release --out $${out%/signoff}/release || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -10,3 +10,5 @@ reduced_outline,route,48198,7244.4,53.1,19.9,0.0,10.0,0,0,trial from the c08cdd6
 reset_sync,route,47665,7209.1,50.9,17.6,0.0,10.0,0,0,build of ad659be (all stages to route); resets sampled at edges; whole sign-off 28 passed (record moved)
 release_1_0,route,47765,7065.4,51.0,23.9,0.0,9.4,0,0,base of 5c03222 from a clean checkout; sign-off figures; SIGNOFF PASS
 release_1_0_reduced,route,48114,7070.0,53.1,23.5,0.0,3.9,0,0,reduced of 5c03222 from the routed base; sign-off figures; SIGNOFF PASS
+eco_1_1,eco,47768,7066.1,51.0,23.9,0.0,9.4,0,0,ECO of the routed base 1.0 from a clean checkout of 69684df; 3 cells added; 8 nets rerouted; sign-off figures; SIGNOFF PASS
+eco_1_1_reduced,eco,48117,7070.7,53.1,23.5,0.0,3.9,0,0,ECO of the routed reduced 1.0 from a clean checkout of 69684df; 3 cells added; 8 nets rerouted; sign-off figures; SIGNOFF PASS

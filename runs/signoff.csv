@@ -15,6 +15,22 @@ opah_grp,setup_slack_ns,0.023881
 opah_grp,synth_cells,42496
 opah_grp,timed_endpoints,40950
 opah_grp,wire_length_um,444998
+opah_grp_eco,bench_batch_cycles,10321
+opah_grp_eco,bench_latency_cycles,240
+opah_grp_eco,cell_area_um2,7066.11
+opah_grp_eco,core_area_um2,40422.8
+opah_grp_eco,die_area_um2,40422.8
+opah_grp_eco,excepted_endpoints,335
+opah_grp_eco,exceptions,12
+opah_grp_eco,hold_slack_ns,0.009372
+opah_grp_eco,max_delays_ns,0.9433
+opah_grp_eco,multicycles,3
+opah_grp_eco,period_ns,0.9433
+opah_grp_eco,power_mw,114.16
+opah_grp_eco,setup_slack_ns,0.023881
+opah_grp_eco,synth_cells,42435
+opah_grp_eco,timed_endpoints,40954
+opah_grp_eco,wire_length_um,445033
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
@@ -31,3 +47,19 @@ opah_grp_reduced,setup_slack_ns,0.023464
 opah_grp_reduced,synth_cells,42496
 opah_grp_reduced,timed_endpoints,40950
 opah_grp_reduced,wire_length_um,438409
+opah_grp_reduced_eco,bench_batch_cycles,10321
+opah_grp_reduced_eco,bench_latency_cycles,240
+opah_grp_reduced_eco,cell_area_um2,7070.75
+opah_grp_reduced_eco,core_area_um2,38809.4
+opah_grp_reduced_eco,die_area_um2,38809.4
+opah_grp_reduced_eco,excepted_endpoints,335
+opah_grp_reduced_eco,exceptions,12
+opah_grp_reduced_eco,hold_slack_ns,0.003904
+opah_grp_reduced_eco,max_delays_ns,0.9433
+opah_grp_reduced_eco,multicycles,3
+opah_grp_reduced_eco,period_ns,0.9433
+opah_grp_reduced_eco,power_mw,114.035
+opah_grp_reduced_eco,setup_slack_ns,0.023464
+opah_grp_reduced_eco,synth_cells,42435
+opah_grp_reduced_eco,timed_endpoints,40954
+opah_grp_reduced_eco,wire_length_um,438460
