@@ -207,10 +207,10 @@ The verdicts of the four configurations are given in the following table.
 ======================  ====================================  ======================================
 Configuration           make signoff (69684df)                signoff run --release (8a8749a)
 ======================  ====================================  ======================================
-opah_grp                SIGNOFF PASS, 29 passed               running at this commit
-opah_grp_reduced        SIGNOFF PASS, 30 passed               running at this commit
+opah_grp                SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+opah_grp_reduced        SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
 opah_grp_eco            SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
-opah_grp_reduced_eco    SIGNOFF PASS, 30 passed               running at this commit
+opah_grp_reduced_eco    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
 ======================  ====================================  ======================================
 
 Checks without anything to judge were the antenna rules (the kit has
