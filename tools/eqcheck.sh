@@ -18,7 +18,9 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
-read -r -a rtl < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL is the one that EQ_DESIGN (design.json unless set) lists
+design=${EQ_DESIGN:-design.json}
+read -r -a rtl < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 macro_libs=()
 lib_args=(--lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
 for kind in SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 AO_RVT_SS_nldm_211120; do
