@@ -302,3 +302,6 @@ include eco.mk
 
 # Read-only probes of the 1.0 clock arrivals and hold
 include hold_probe.mk
+
+# The 1.12 GHz grade of the base block
+include fast.mk

@@ -199,6 +199,68 @@ foreach channel $channels {
 global_connect
 detailed_placement
 
+# Launching registers of each channel: the registers whose outputs
+# reach the inputs of the channel's two SRAMs through logic, found
+# by walking the netlist back from the input pins.
+proc launching_registers {macros} {
+    set seen {}
+    set found {}
+    set todo {}
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend todo $iterm }
+        }
+    }
+    while {[llength $todo]} {
+        set iterm [lindex $todo end]
+        set todo [lreplace $todo end end]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                lappend found [$inst findITerm CLK]
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { lappend todo $input }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# SRAM_LEAD_REFERENCE says what a lead counts from: "mean", the mean
+# arrival of all clk_core registers; "launchers", the mean arrival
+# of the channel's own launching registers, so that a channel fed
+# from registers on an early branch of the tree gets the lead that
+# its inputs' hold needs.
+set lead_reference [expr {[info exists env(SRAM_LEAD_REFERENCE)] ? $env(SRAM_LEAD_REFERENCE) : "mean"}]
+if {$lead_reference ni {mean launchers}} { error "cts: SRAM_LEAD_REFERENCE is $lead_reference" }
+set channel_launchers {}
+if {$lead_reference eq "launchers"} {
+    foreach channel $channels {
+        set pins [lmap iterm [launching_registers [list [[lindex $channel 0] getInst] [[lindex $channel 1] getInst]]] {
+            get_pins "[[$iterm getInst] getName]/CLK"}]
+        if {![llength $pins]} { error "cts: no launching registers for [[[lindex $channel 0] getInst] getName]" }
+        lappend channel_launchers $pins
+    }
+}
+
+proc channel_reference {index} {
+    global lead_reference channel_launchers register_mean
+    if {$lead_reference eq "mean"} { return $register_mean }
+    set pins [lindex $channel_launchers $index]
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [fast_arrival $pin]}] }
+    expr {$total / [llength $pins]}
+}
+
 # Arrivals from global routes; placement estimates read long
 # clock wires slower.
 proc sram_leads {} {
@@ -207,9 +269,11 @@ proc sram_leads {} {
     estimate_parasitics -global_routing
     set register_mean [mean_clock_arrival clk_core fast]
     set leads {}
+    set index 0
     foreach channel $channels {
         dict lappend leads [lindex $channel 3] \
-            [expr {$register_mean - [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]}]
+            [expr {[channel_reference $index] - [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]}]
+        incr index
     }
     return $leads
 }
@@ -250,11 +314,15 @@ puts $sram_report [format "# clk_core register mean %.1f ps at the fast corner" 
 dict for {row choice} $row_choice {
     puts $sram_report "# $row row $choice"
 }
-puts $sram_report [format "%-16s %10s %8s  %s" buffer arrival_ps lead_ps macros]
+puts $sram_report "# leads count from the $lead_reference arrival"
+puts $sram_report [format "%-16s %10s %8s %12s  %s" buffer arrival_ps lead_ps reference_ps macros]
+set index 0
 foreach buffer $sram_buffers channel $channels {
     set arrival [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]
-    puts $sram_report [format "%-16s %10.1f %8.1f  %s %s" [$buffer getName] $arrival \
-        [expr {$register_mean - $arrival}] [[[lindex $channel 0] getInst] getName] [[[lindex $channel 1] getInst] getName]]
+    set reference [channel_reference $index]
+    puts $sram_report [format "%-16s %10.1f %8.1f %12.1f  %s %s" [$buffer getName] $arrival \
+        [expr {$reference - $arrival}] $reference [[[lindex $channel 0] getInst] getName] [[[lindex $channel 1] getInst] getName]]
+    incr index
 }
 close $sram_report
 set_dont_touch [concat [dict values [dict map {row buffer} $row_buffers {$buffer getName}]] \

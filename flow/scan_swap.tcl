@@ -5,13 +5,16 @@
 # flavor, under the same name, with SE on scan_en. SI stays open
 # until the chains are stitched after global placement. The reset
 # synchronizer stages stay plain flops outside the chains, so that
-# they keep sampling the reset pins during shift.
+# they keep sampling the reset pins during shift; so do the two
+# stages that copy rst_reg_n into clk_core in the designs with the
+# request arming of release 1.1 (SYNC_STAGES = 8 there).
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
-set kept_pattern {^u_rst_(core|tx|reg)\.stage[12]}
+set kept_pattern {^(u_rst_(core|tx|reg)|u_reg\.u_sync_reg_reset)\.stage[12]}
+set kept_expected [expr {[info exists env(SYNC_STAGES)] ? $env(SYNC_STAGES) : 6}]
 
 set swapped 0
 set kept    0
@@ -40,4 +43,4 @@ foreach inst [$block getInsts] {
 set left [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF(H|L)Q}]] - $kept}]
 puts "scan_swap: $swapped flops swapped, $kept synchronizer stages kept, $left other plain flops left"
 if {$left} { error "scan_swap: $left plain flops have no scan twin" }
-if {$kept != 6} { error "scan_swap: $kept reset synchronizer stages found, 6 expected" }
+if {$kept != $kept_expected} { error "scan_swap: $kept reset synchronizer stages found, $kept_expected expected" }

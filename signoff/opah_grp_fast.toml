@@ -1,0 +1,123 @@
+# ==============================================================
+# opah_grp_fast.toml   Sign-off configuration of the 1.12 GHz grade
+# ==============================================================
+# The base block's function of release 1.1 (the released RTL with
+# the register request arming) with clk_core at 892.8 ps, laid out
+# anew in the base outline with the base's pins. files.synth is the
+# grade's own netlist, synthesized at its period.
+
+include = "signoff/opah_grp_fast.limits.toml"
+design  = "$build/fast/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/fast/synth/opah_grp.v"
+def   = "$build/fast/final/opah_grp.def"
+gds   = "$build/fast/final/opah_grp.gds"
+
+# --------------------------------------------------------------
+# Frozen against the routed base block
+# --------------------------------------------------------------
+
+[frozen]
+start  = "$build/final/opah_grp.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the base block's slot: same outline and the same pins at the same coordinates and layers; its cells, clock trees and chains are laid out anew at the faster clock"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opah_grp_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opah_grp_fast_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# --------------------------------------------------------------
+# Scan, added in the layout flow
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flip-flops and stitched into eight chains after placement"
+
+# --------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.req_in"]
+reason = "four-phase request, registered in clk_reg, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.done"]
+reason = "access done level from clk_core back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.we_in", "u_reg.addr_in", "u_reg.wdata_in"]
+reason = "held from the rise of req_in until after its fall; captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.read_data"]
+reason = "held stable in clk_core while done is high; captured after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_reg_n"]
+to     = ["u_reg.u_sync_reg_reset.*"]
+reason = "the rst_reg_n pin is copied into clk_core by two plain flip-flops without reset, whose output arms the synchronized register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset pin is sampled by two plain flip-flops of its own clock, with no asynchronous clear, so assertion and release are both synchronous"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift; the resets are held inactive while shifting"
+
+# --------------------------------------------------------------
+# Hand-off views, rebuilt by make views VIEWS_BLOCK=fast
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/opah_grp_fast.lef"
+built     = "$build/fast/views/opah_grp_fast.lef"
+
+[[rebuilt]]
+committed = "views/opah_grp_fast_ss.lib"
+built     = "$build/fast/views/opah_grp_fast_ss.lib"
+
+[[rebuilt]]
+committed = "views/opah_grp_fast_ff.lib"
+built     = "$build/fast/views/opah_grp_fast_ff.lib"
