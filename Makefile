@@ -238,10 +238,11 @@ checks_bad: $(FINAL_DEF)
 signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
-# The 1.0 blocks and their ECO blocks to GDS with their views, then
-# the whole sign-off of each configuration and the project's own
-# checks on each final netlist. A miss of any
-# fails unless signoff/pending lists it.
+# The 1.0 blocks, their ECO blocks and the 1.12 GHz grade to GDS with
+# their views, then the whole sign-off of each configuration and the
+# project's own checks on each final netlist. A miss of any fails
+# unless tb/pending, the project's one list of open items, lists it.
+# SIGNOFF_CONFIGS picks configurations by name (all five unless set).
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
@@ -254,32 +255,45 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
 # One whole sign-off at a time: two side by side ran out of memory
 # (48 GB), each run's own process holding about 8 GB.
 SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
-               $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff
+               $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff \
+               $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff
+SIGNOFF_CONFIGS ?= $(DESIGN_TOP) $(DESIGN_TOP)_reduced $(DESIGN_TOP)_eco $(DESIGN_TOP)_reduced_eco $(DESIGN_TOP)_fast
+SIGNOFF_PICKED = $(foreach entry,$(SIGNOFF_RUNS),$(if $(filter $(firstword $(subst :, ,$(entry))),$(SIGNOFF_CONFIGS)),$(entry)))
+# Own checks of each configuration
+CHECKS_$(DESIGN_TOP)             = $(OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_reduced     = $(RED_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_eco         = $(ECO_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_reduced_eco = $(RED_ECO_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_fast        = $(FAST_OWN_CHECKS)
 
-signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory reduced
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views VIEWS_BLOCK=eco
-	$(MAKE) --no-print-directory views VIEWS_BLOCK=reduced_eco
+# Layouts and views of the picked configurations
+LAYOUTS_$(DESIGN_TOP)             = $(FINAL_GDS) views
+LAYOUTS_$(DESIGN_TOP)_reduced     = reduced views:reduced
+LAYOUTS_$(DESIGN_TOP)_eco         = eco_base views:eco
+LAYOUTS_$(DESIGN_TOP)_reduced_eco = eco_reduced views:reduced_eco
+LAYOUTS_$(DESIGN_TOP)_fast        = fast views:fast
+
+signoff:
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  case " $(foreach entry,$(SIGNOFF_RUNS),$(firstword $(subst :, ,$(entry)))) " in *" $$config "*) ;; \
+	    *) echo "signoff: no configuration $$config"; exit 1;; esac; done
+	@for step in $(foreach config,$(SIGNOFF_CONFIGS),$(LAYOUTS_$(config))); do \
+	  case $$step in views:*) $(MAKE) --no-print-directory views VIEWS_BLOCK=$${step#views:} || exit 1;; \
+	    *) $(MAKE) --no-print-directory $$step || exit 1;; esac; done
 	@status=0; \
-	for entry in $(SIGNOFF_RUNS); do \
+	for entry in $(SIGNOFF_PICKED); do \
 	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) --out $${entry#*:} || status=1; \
 	done; \
-	bash scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
-	bash scripts/own_checks.sh $(RED_OWN_CHECKS) || status=1; \
-	bash scripts/own_checks.sh $(ECO_OWN_CHECKS) || status=1; \
-	bash scripts/own_checks.sh $(RED_ECO_OWN_CHECKS) || status=1; \
+	$(foreach config,$(SIGNOFF_CONFIGS),bash scripts/own_checks.sh $(CHECKS_$(config)) || status=1;) \
 	exit $$status
 
-# The release bars of the four configurations on the blocks that
+# The release bars of the picked configurations on the blocks that
 # the whole sign-off judged
-release: $(FINAL_GDS)
-	$(MAKE) --no-print-directory reduced
-	$(MAKE) --no-print-directory eco
+release:
+	@for step in $(foreach config,$(SIGNOFF_CONFIGS),$(filter-out views%,$(LAYOUTS_$(config)))); do \
+	  $(MAKE) --no-print-directory $$step || exit 1; done
 	@status=0; \
-	for entry in $(SIGNOFF_RUNS); do \
+	for entry in $(SIGNOFF_PICKED); do \
 	  out=$${entry#*:}; \
 	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) --release --out $${out%/signoff}/release || status=1; \
 	done; \

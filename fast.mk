@@ -219,3 +219,15 @@ FAST_OWN_CHECKS = fast_powerup_netlist:fast_powerup_netlist \
              fast_scan_shift:fast_scan_shift fast_scan_shift_bad:fast_scan_shift_bad \
              fast_reset_sim:fast_reset_sim fast_reset_sim_bad:fast_reset_sim_bad \
              fast_chain_sync:fast_chain_sync fast_checks:fast_checks fast_checks_bad:fast_checks_bad
+
+# --------------------------------------------------------------
+# Worst setup endpoints by unit, read only (STAGE = place or route)
+# --------------------------------------------------------------
+FAST_PATHS_STAGE ?= route
+fast_paths:
+	CHECK_DB=$(FAST_DIR)/$(FAST_PATHS_STAGE)/$(DESIGN_TOP).odb FUNC_SDC=$(FAST_FUNC_SDC) CHECK_COUNT=100 \
+	  CHECK_SPEF=$(if $(filter route,$(FAST_PATHS_STAGE)),$(FAST_ROUTE_DIR)/$(DESIGN_TOP).spef) \
+	  CHECK_OUT=$(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.rpt \
+	  $(LAYOUT_CMD) $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.log scripts/path_units.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.log | tail -20; exit 1; }
+	python3 scripts/path_units.py $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.rpt | tee $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_units.txt

@@ -18,9 +18,16 @@ VIEWS_NAME   = $(DESIGN_TOP)_$(VIEWS_BLOCK)
 VIEWS_MAKE   = views VIEWS_BLOCK=$(VIEWS_BLOCK)
 endif
 
-# The ECO blocks have shift constraints of their own
+# The ECO blocks have shift constraints of their own, the grade
+# both modes' and its crossing file
+VIEWS_FUNC_SDC  = $(FUNC_SDC)
+VIEWS_SDC_FILES = $(SDC_FILES)
 ifneq ($(filter eco reduced_eco,$(VIEWS_BLOCK)),)
 VIEWS_SHIFT_SDC = $(ECO_SHIFT_SDC)
+else ifeq ($(VIEWS_BLOCK),fast)
+VIEWS_FUNC_SDC  = $(FAST_FUNC_SDC)
+VIEWS_SHIFT_SDC = $(FAST_SHIFT_SDC)
+VIEWS_SDC_FILES = $(FAST_SDC_FILES)
 else
 VIEWS_SHIFT_SDC = $(SHIFT_SDC)
 endif
@@ -51,7 +58,7 @@ views_reduced:
 $(VIEWS_DIR)/inputs.sha256: FORCE
 	@for file in $(VIEWS_LAYOUTS); do \
 	  test -f $$file || { echo "views: no $$file; the layout must be finished first"; exit 1; }; done
-	$(call stamp,$(VIEWS_LAYOUTS) $(SDC_FILES) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPTS),$(VIEWS_NAME) $(SYNTH_FLAVORS))
+	$(call stamp,$(VIEWS_LAYOUTS) $(VIEWS_SDC_FILES) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPTS),$(VIEWS_NAME) $(SYNTH_FLAVORS))
 
 # The timing model counts the clock ports' driving cell into every
 # arc, so the model is written from a copy without it. A driving
@@ -61,7 +68,7 @@ VIEWS_STRIP = sed '/^set_driving_cell/{:a;/\\$$/{N;ba};d}'
 VIEWS_KEPT  = grep -n '^[^\#]*set_driving_cell'
 
 $(VIEWS_SDC): $(VIEWS_DIR)/inputs.sha256
-	$(VIEWS_STRIP) $(FUNC_SDC) > $@
+	$(VIEWS_STRIP) $(VIEWS_FUNC_SDC) > $@
 	@if $(VIEWS_KEPT) $@; then echo "views: a driving cell is left in $@"; exit 1; fi
 
 # The bad case sets its driving cells in a loop; this target fails
@@ -84,7 +91,7 @@ $(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%.spef: $(VIEWS_SDC) $(VIEWS_DIR)/inputs.sha25
 # Abstract, constraints of each mode, netlist and GDS
 # --------------------------------------------------------------
 $(VIEWS_BASE).lef $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc &: $(VIEWS_SPEF)
-	SHIFT_SDC=$(VIEWS_SHIFT_SDC) $(LAYOUT_CMD) $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
+	FUNC_SDC=$(VIEWS_FUNC_SDC) SHIFT_SDC=$(VIEWS_SHIFT_SDC) $(LAYOUT_CMD) $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 || \
 	  { grep -E "Error|ERROR" $(VIEWS_DIR)/abstract.log | tail -20; exit 1; }
 	@if grep -E "$(SDC_FAULTS)" $(VIEWS_DIR)/abstract.log; then echo "views: a constraint matched nothing"; exit 1; fi
 

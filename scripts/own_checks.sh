@@ -4,11 +4,12 @@
 # ==============================================================
 # Usage: own_checks.sh KEY:TARGET ...
 # Each TARGET is a make target of one check. A check that fails is
-# a listed miss when signoff/pending has a row whose key is KEY;
+# a listed miss when tb/pending, the project's one list of open
+# items, has a row whose key is KEY;
 # any other failure fails the whole run.
 set -uo pipefail
 
-pending=signoff/pending
+pending=tb/pending
 unlisted=0
 for entry in "$@"; do
     key=${entry%%:*}
