@@ -231,3 +231,12 @@ fast_paths:
 	  $(LAYOUT_CMD) $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.log scripts/path_units.tcl > /dev/null 2>&1 || \
 	  { grep -E "Error|ERROR" $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.log | tail -20; exit 1; }
 	python3 scripts/path_units.py $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_paths.rpt | tee $(FAST_DIR)/$(FAST_PATHS_STAGE)/worst_units.txt
+
+# --------------------------------------------------------------
+# Small layout picture of the grade for the README
+# --------------------------------------------------------------
+fast_readme_image: $(FAST_FINAL_DEF)
+	mkdir -p $(FAST_DIR)/img doc/images
+	IMAGE_DEF=$(FAST_FINAL_DEF) IMAGE_PNG=$(FAST_DIR)/img/layout_fast_small.png IMAGE_RESOLUTION=0.7 \
+	  $(VIEW_CMD) flow/image.tcl > $(FAST_DIR)/img/image.log 2>&1
+	cp $(FAST_DIR)/img/layout_fast_small.png doc/images/layout_fast_small.png

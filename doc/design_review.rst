@@ -230,3 +230,44 @@ form.
      - serious
      - Both power-up cases set the fields to a write that leaves a trace (all users enabled by the first enable word) and read every enable word back after both resets.
      - Power-up cases powerup_late and powerup_early, each seen failing on the 1.0 RTL and passing on the patched RTL (make eco_bench_release and eco_bench_patched; runs/eco_1_1.rst).
+
+5. Review of the release 1.2 grade
+==================================
+
+The findings of the review of the plan of the 1.12 GHz grade (specification
+section 14) are listed in the following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The grade's limits hold the longest maximum delay of every mode to 892.8 ps, but the shift constraints sourced the released crossing file, whose bound is a fixed 943.3 ps, so the grade's shift mode would fail the constraint check although nothing in shift changed; editing that file would change the released blocks.
+     - serious
+     - The grade has its own crossing file with the bound at 892.8 ps, sourced by its own functional and shift constraints, whose reset bound is its core period too. The released constraint files are unchanged.
+     - Sign-off groups sdc, constrained and exceptions of the grade in func and shift (make fast_early in CI, and the grade's whole sign-off); the record check of the four released configurations in their release runs (runs/release_1_2.rst).
+   * - DR-33
+     - The patched design description keeps clk_core at 943.3 ps, and the sign-off passes that period to every bench run, so the power workload would run 5.7% slow, the power check's period item would fail, and the bench and mutants would test the register crossing at 5.30 instead of 5.60 core cycles per clk_reg cycle.
+     - serious
+     - The grade has its own design description, written by scripts/grade_design.py from the patched one with clk_core's period and target at 0.8928 ns.
+     - The grade's sign-off bench (make fast_bench_ci in CI), and its gatesim, mutants and power groups in the whole sign-off at 892.8 ps (runs/release_1_2.rst).
+   * - DR-34
+     - The locked pending row ``*`` lets the project list any miss of any configuration, so a failing frozen pin comparison could be listed and shipped as not signed off; and misses planned for signoff/pending would sit beside the locked tb/pending, which the sign-off refuses.
+     - serious
+     - tb/pending is the project's one list of open items: the own checks read it (scripts/own_checks.sh), and there is no signoff/pending. At release 1.2 only the grade's setup at SS may stand there, after three attempts; frozen pins, pin order, outline and every released configuration are never left open.
+     - The release 1.2 run of all five configurations and tb/pending as committed (runs/release_1_2.rst).
+   * - DR-35
+     - Once the outline change is approved, an SoC with the reduced slot cannot place the base-outline grade, whose east edge and 142 chw_ pins lie 9.83 um inside the grown neighbour.
+     - serious
+     - The grade is built in the base outline first, and the README and the integration notes say so; the grade in the reduced outline, by the reduced flow from the grade's routed base, is not part of release 1.2.
+     - The README's release 1.2 section and the integration notes (section on speed grades).
+   * - DR-36
+     - The plan said only the timing models differ between grades, but the grade's netlist, parasitics and scan chain order differ too, so an SoC that keeps the 1.1 patterns fails every scan pattern of the block on the tester.
+     - minor
+     - The integration notes say that a grade swap takes all of the grade's views and regenerates the block's patterns and flat timing, and give the grade's chain lengths.
+     - The integration notes; the chain list of the grade's routed netlist (make fast_chain_sync and the scan shift simulation, make fast_scan_shift).

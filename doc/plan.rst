@@ -864,3 +864,82 @@ sinks excepted. The shift mode adds one constraint file, which takes the hold
 check off the new path from rst_reg_n, and functional mode bounds that path
 through the release's reset bound.
 
+
+14. The 1.12 GHz grade of release 1.2
+=====================================
+
+Release 1.2 adds a second speed grade of the base block, opah_grp_fast, with
+clk_core at 1.12 GHz. A 64-candidate batch of four-user groups takes 10,321
+core cycles, 9.74 us at 1.06 GHz and 9.22 us at 1.12 GHz, which leaves more
+of the per-TXOP window to schedulers with a tight one. The grade carries the
+function of release 1.1: the 1.0 RTL with the request arming of section 2.2,
+applied from the same patch to a copy, and no other change to the RTL.
+
+The grade drops into the base block's slot. It keeps the base outline
+(246.24 x 164.16 um), every pin at the same coordinates and on the same layer,
+the same abstract, clk_tx, clk_reg, scan shift, both modes, the port budgets
+as shares of each port's clock and every limit of the base block. What
+differs is given in the following table.
+
+=============================  =========================  =========================
+Item                           Base block (1.0, 1.1)      Grade (1.2)
+=============================  =========================  =========================
+clk_core period                943.3 ps (1.06 GHz)        892.8 ps (1.12 GHz)
+clk_core setup uncertainty     28.3 ps (3%)               26.8 ps (3%)
+clk_core hold uncertainty      8 ps                       8 ps
+Reset and crossing bounds      943.3 ps, both modes       892.8 ps, both modes
+Scheduler port budget (45%)    424.5 ps                   401.8 ps
+Channel-write port budget      471.7 ps                   446.4 ps
+(50%)
+Scan ports on clk_core (50%)   471.7 ps                   446.4 ps
+Netlist, parasitics, layout    1.0 layout, 1.1 ECO        new layout from synthesis
+                                                          at 892.8 ps
+Scan chain order               1.0 chains                 re-stitched from the
+                                                          grade's placement
+Timing models                  views/opah_grp*.lib        views/opah_grp_fast_*.lib
+=============================  =========================  =========================
+
+The register port (clk_reg, 200 MHz) and the transmit bus (clk_tx, 1.0 GHz)
+keep their budgets. The grade's constraints are files of its own: the
+functional constraints of the released blocks with the core period and its
+uncertainty changed, and a crossing file whose bound is the grade's core
+period, which both modes source; the released blocks keep theirs unchanged.
+The grade's design description names the patched RTL and clk_core at
+892.8 ps, so that every bench run, gate simulation, mutant and power workload
+runs at the grade's clock.
+
+The grade's layout starts from synthesis at 892.8 ps with the release's
+synthesis script and cell set, on the base floorplan: the same die, macro
+field, power grid and pin placement. The eight scan chains are stitched from
+the grade's own placement, with every synchronizer stage out of scan (the two
+arming stages of release 1.1 among them). Each pin channel's SRAM clock leads
+the registers that launch into that channel's two SRAMs, found by walking the
+netlist back from their input pins, rather than the mean of all registers, so
+that a channel fed from an early branch of the tree keeps its lead. The last
+violations, if any, are mended by threshold swaps and sizing in place on the
+routed database.
+
+The targets of the grade are given in the following table. The README gives
+the measured value of each and the build it comes from.
+
+=================================  ===================================================
+Item                               Target
+=================================  ===================================================
+Setup, functional mode             SS, 892.8 ps with 26.8 ps uncertainty and 5% OCV,
+                                   worst slack at least 0, TNS 0
+Setup, shift mode                  SS, as released (100 MHz)
+Hold, both modes                   FF, 8 ps uncertainty, worst slack at least 0
+Port budgets, port register skew   as the limits give
+SLVT share                         at most 25% of cells
+Cells and utilization              counted, in the base outline
+IR drop                            at most 3% with 1.5 mW per SRAM, at the grade's
+                                   power
+DRC, LVS                           as released
+Pins, pin order, outline           equal to the base block's (frozen comparison)
+Abstract                           equal to the base block's but for its first line
+Bench goals                        batch at most 10,600 cycles, latency at most 256
+                                   cycles, at the grade's clock
+=================================  ===================================================
+
+The grade exists in the base outline only. An SoC with the reduced slot needs
+the grade in the reduced outline, which release 1.2 does not contain.
