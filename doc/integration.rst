@@ -319,3 +319,52 @@ V1       view build from the freeze layout           c08cdd6   hand-off views do
 C1       clock trees and routing of the freeze       c08cdd6   Clock trees, routing and GDS of the
          layout                                                base block, sections 1 to 3
 =======  ==========================================  ========  ======================================
+
+10. Speed grades
+================
+
+Release 1.2 adds a 1.12 GHz grade of the base block, ``opah_grp_fast`` (the
+specification, section 14), with the function of release 1.1. For the SoC
+the grade differs from the base block as given in the following table.
+
+============================  ================================  ================================
+Item                          Base block (1.0, 1.1)             Grade (1.2)
+============================  ================================  ================================
+clk_core                      943.3 ps, 28.3 ps setup           892.8 ps, 26.8 ps setup
+                              uncertainty                       uncertainty
+Scheduler ports (45%)         424.5 ps inside and outside       401.8 ps inside and outside
+Channel-write ports (50%)     471.7 ps                          446.4 ps
+Register port, transmit bus   as in section 5                   unchanged
+Outline, pins, layers,        246.24 x 164.16 um, section 1     equal (the sign-off's frozen
+abstract                                                        comparison; abstract equal but
+                                                                for its first line)
+Supply                        section 2                         same grid and pins; IR drop in
+                                                                the README
+clk_core insertion, SS        166.1 - 323.0 ps                  152.1 - 304.4 ps
+clk_core insertion, FF        111.4 - 192.3 ps                  105.6 - 183.0 ps
+clk_tx insertion, SS / FF     258.3 - 306.9 / 141.3 - 171.1     238.7 - 285.3 / 134.5 - 162.3
+clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4         72.2 - 85.8 / 40.7 - 48.7
+Scan chains                   section 6.2                       same eight chains and lengths,
+                                                                other order
+============================  ================================  ================================
+
+The insertion delays of the grade come from the layout sessions of its view
+build (``make views VIEWS_BLOCK=fast``), in the same form as section 4.
+
+A grade swap takes all of the grade's views: abstract, timing models,
+netlist, parasitics, constraints and GDS (``views/README.rst``, section 6).
+The grade's netlist, parasitics, clock trees and scan chain order differ
+from the base block's, so the SoC makes the block's test patterns and its
+flat timing again from the grade's views; patterns made for the 1.0 or 1.1
+block fail on the grade. The grade's chains are those of section 6.2 in
+clock, content class and length: chains 0 to 3 hold 1,359 flip-flops each,
+chain 4 holds 1,358, chains 5 and 6 hold 289 and chain 7 holds 81, counted
+by the scan shift simulation of the grade's routed netlist
+(``make fast_scan_shift``). Their order comes from the grade's own
+placement. Every synchronizer stage, the two arming stages of release 1.1
+among them, stays out of scan.
+
+The grade exists in the base outline only. Once the outline change of
+section 1 is made, an SoC with the reduced slot cannot place the grade: its
+east edge and its 142 chw_ pins lie 9.83 um inside the grown neighbour. The
+grade in the reduced outline is not part of release 1.2.
