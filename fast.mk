@@ -52,7 +52,7 @@ FAST_ENV = NETLIST=$(FAST_NETLIST) SYNTH_DIR=$(FAST_SYNTH_DIR) FLOORPLAN_DIR=$(F
         fast_check fast_checks fast_checks_bad fast_chain_sync fast_image fast_readme_image \
         fast_powerup_netlist fast_bench_ci
 
-fast: $(FAST_FINAL_GDS)
+fast: $(FAST_FINAL_GDS) $(FAST_DESIGN)
 fast_src: $(FAST_DESIGN)
 fast_synth: $(FAST_NETLIST)
 fast_floorplan: $(FAST_FLOORPLAN_DB)
