@@ -31,6 +31,22 @@ opah_grp_eco,setup_slack_ns,0.023881
 opah_grp_eco,synth_cells,42435
 opah_grp_eco,timed_endpoints,40954
 opah_grp_eco,wire_length_um,445033
+opah_grp_fast,bench_batch_cycles,10321
+opah_grp_fast,bench_latency_cycles,240
+opah_grp_fast,cell_area_um2,7093.8
+opah_grp_fast,core_area_um2,40422.8
+opah_grp_fast,die_area_um2,40422.8
+opah_grp_fast,excepted_endpoints,335
+opah_grp_fast,exceptions,12
+opah_grp_fast,hold_slack_ns,0.004722
+opah_grp_fast,max_delays_ns,0.8928
+opah_grp_fast,multicycles,3
+opah_grp_fast,period_ns,0.8928
+opah_grp_fast,power_mw,118.708
+opah_grp_fast,setup_slack_ns,0.032622
+opah_grp_fast,synth_cells,43313
+opah_grp_fast,timed_endpoints,40954
+opah_grp_fast,wire_length_um,447703
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
