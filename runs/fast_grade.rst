@@ -182,4 +182,52 @@ The grade's placed netlist is equivalent to the patched RTL (eqcheck, exit 0;
 8. Sign-off
 ===========
 
-See runs/release_1_2.rst for the grade's whole sign-off in the release run.
+The grade's whole sign-off ran in the clean checkout of the release run
+(``make signoff SIGNOFF_CONFIGS=opah_grp_fast SIGNOFF_FLAGS=--record`` at
+commit d7d9749): SIGNOFF PASS, 30 checks passed, with antenna, levels, faults
+and record not applicable (the run recorded the figures). Its views were
+rebuilt equal to the committed ones (rebuilt 3 of 3), so the clean checkout
+built the same layout as the working build. The main figures, against the
+base block's recorded ones, are given in the following table.
+
+==================================  ==================  ==================
+Figure (sign-off)                   Base (1.0)          Grade (F1)
+==================================  ==================  ==================
+clk_core period                     943.3 ps            892.8 ps
+Setup, func SS                      +23.9 ps            +32.6 ps
+Setup, shift SS                     +582.3 ps           +579.3 ps
+Hold, func and shift FF             +9.4 ps             +4.7 ps
+Hold, func SS                       +28.0 ps            +20.0 ps
+TNS                                 0                   0
+Power (func workload, TT)           114.2 mW            118.7 mW (+4.0%)
+IR drop                             1.01% (7.09 mV)     1.05% (7.36 mV)
+Placed cells, synthesized cells     47,765, 42,496      48,170, 43,313
+Cell area, utilization              7,065.4 um2, 51.0%  7,093.8 um2, 51.0%
+Port register skew, clock skew      11.0 ps, 18.2 ps    6.1 ps, 10.4 ps
+DRC, router violations, LVS         0, 0, pass          0, 0, pass
+Mutants killed (all, control)       29 of 30, 19 of 20  29 of 30, 19 of 20
+Bench batch, latency (cycles)       10,321, 240         10,321, 240
+==================================  ==================  ==================
+
+The base figures are those of its sign-off in the same clean checkout, equal
+to its recorded ones. The same two mutants survive as in release 1.1 (14 and
+92), so the grade adds no survivor.
+
+The worst setup path at SS runs from u_gram.operand_j_im[113] (SDFHx1 in LVT,
+87.0 ps clock to output) through an inverter, AO32, OR2, OA332, nine full
+adders, two majority gates and three small gates to u_gram.product_qr[7][14]:
+launch at 349.5 ps, capture at 301.0 ps, 40.0 ps of reconvergence pessimism
+given back, 26.8 ps uncertainty and 36.2 ps setup time, +32.6 ps.
+
+The worst hold at FF is +4.7 ps, on the transmit bus input txb_in_data[131]
+into u_txb.stage1_data[131], in both modes. Its input delay of 0 counts from
+the port budgets' reference register, u_txb.stage2_data[228] at 159.0 ps, and
+the capturing first-stage register is clocked at 185.1 ps, 26.1 ps later,
+on the other stage's gated branch. This is the mechanism that release 1.1
+found in the reduced block (the record of release 1.1, section 8): the two
+transmit stages are separate branches of clk_tx, and the reference register
+lies in the earlier one. The core's worst hold is +9.0 ps, on a scan input
+(u_solver.in_log[17] into u_solver.chain_log[25]). The faster clk_core does not
+enter either path. The layout tool's own figure after routing was +8.4 ps,
+so its transmit-bus reference register differs from the sign-off's. The
+limit is met, and nothing was changed for it.
