@@ -318,6 +318,9 @@ release  clean-checkout build and whole sign-off of  5c03222   Clean-checkout si
 V1       view build from the freeze layout           c08cdd6   hand-off views document, section 4
 C1       clock trees and routing of the freeze       c08cdd6   Clock trees, routing and GDS of the
          layout                                                base block, sections 1 to 3
+1.2      clean-checkout build and whole sign-off of  d7d9749   Clean-checkout sign-off and release
+         the grade (section 10), views rebuilt,                1.2; The 1.12 GHz grade, run F1
+         SIGNOFF PASS
 =======  ==========================================  ========  ======================================
 
 10. Speed grades

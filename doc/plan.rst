@@ -915,9 +915,10 @@ the grade's own placement, with every synchronizer stage out of scan (the two
 arming stages of release 1.1 among them). Each pin channel's SRAM clock leads
 the registers that launch into that channel's two SRAMs, found by walking the
 netlist back from their input pins, rather than the mean of all registers, so
-that a channel fed from an early branch of the tree keeps its lead. The last
-violations, if any, are mended by threshold swaps and sizing in place on the
-routed database.
+that a channel fed from an early branch of the tree keeps its lead. Last
+violations after routing would be mended by threshold swaps and sizing in
+place on the routed database, as a stage of the flow; the grade's first
+layout left none, so the flow has no such stage.
 
 The targets of the grade are given in the following table. The README gives
 the measured value of each and the build it comes from.
