@@ -262,7 +262,7 @@ section 14) are listed in the following table in the same form.
      - tb/pending is the project's one list of open items: the own checks read it (scripts/own_checks.sh), and there is no signoff/pending. At release 1.2 only the grade's setup at SS may stand there, after three attempts; frozen pins, pin order, outline and every released configuration are never left open.
      - The release 1.2 run of all five configurations and tb/pending as committed (runs/release_1_2.rst).
    * - DR-35
-     - Once the outline change is approved, an SoC with the reduced slot cannot place the base-outline grade, whose east edge and 142 chw_ pins lie 9.83 um inside the grown neighbour.
+     - Once the outline change is approved, an SoC with the reduced slot cannot place the base-outline grade, whose east edge and 142 ``chw_*`` pins lie 9.83 um inside the grown neighbour.
      - serious
      - The grade is built in the base outline first, and the README and the integration notes say so; the grade in the reduced outline, by the reduced flow from the grade's routed base, is not part of release 1.2.
      - The README's release 1.2 section and the integration notes (section on speed grades).

@@ -369,5 +369,5 @@ among them, stays out of scan.
 
 The grade exists in the base outline only. Once the outline change of
 section 1 is made, an SoC with the reduced slot cannot place the grade: its
-east edge and its 142 chw_ pins lie 9.83 um inside the grown neighbour. The
+east edge and its 142 ``chw_*`` pins lie 9.83 um inside the grown neighbour. The
 grade in the reduced outline is not part of release 1.2.
