@@ -238,11 +238,12 @@ checks_bad: $(FINAL_DEF)
 signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 	$(SIGN_CMD) --only $* --out $(BUILD)/signoff_$*
 
-# The 1.0 blocks, their ECO blocks and the 1.12 GHz grade to GDS with
-# their views, then the whole sign-off of each configuration and the
-# project's own checks on each final netlist. A miss of any fails
-# unless tb/pending, the project's one list of open items, lists it.
-# SIGNOFF_CONFIGS picks configurations by name (all five unless set).
+# The 1.0 blocks, their ECO blocks and the 1.12 GHz grade in both
+# outlines to GDS with their views, then the whole sign-off of each
+# configuration and the project's own checks on each final netlist.
+# A miss of any fails unless tb/pending, the project's one list of
+# open items, lists it.
+# SIGNOFF_CONFIGS picks configurations by name (all six unless set).
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
@@ -256,8 +257,9 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
 # (48 GB), each run's own process holding about 8 GB.
 SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
                $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff \
-               $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff
-SIGNOFF_CONFIGS ?= $(DESIGN_TOP) $(DESIGN_TOP)_reduced $(DESIGN_TOP)_eco $(DESIGN_TOP)_reduced_eco $(DESIGN_TOP)_fast
+               $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff $(DESIGN_TOP)_fast_reduced:$(FRED_DIR)/signoff
+SIGNOFF_CONFIGS ?= $(DESIGN_TOP) $(DESIGN_TOP)_reduced $(DESIGN_TOP)_eco $(DESIGN_TOP)_reduced_eco $(DESIGN_TOP)_fast \
+                   $(DESIGN_TOP)_fast_reduced
 SIGNOFF_PICKED = $(foreach entry,$(SIGNOFF_RUNS),$(if $(filter $(firstword $(subst :, ,$(entry))),$(SIGNOFF_CONFIGS)),$(entry)))
 # Own checks of each configuration
 CHECKS_$(DESIGN_TOP)             = $(OWN_CHECKS)
@@ -265,6 +267,7 @@ CHECKS_$(DESIGN_TOP)_reduced     = $(RED_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_eco         = $(ECO_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_reduced_eco = $(RED_ECO_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_fast        = $(FAST_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_fast_reduced = $(FRED_OWN_CHECKS)
 
 # Layouts and views of the picked configurations
 LAYOUTS_$(DESIGN_TOP)             = $(FINAL_GDS) views
@@ -272,6 +275,7 @@ LAYOUTS_$(DESIGN_TOP)_reduced     = reduced views:reduced
 LAYOUTS_$(DESIGN_TOP)_eco         = eco_base views:eco
 LAYOUTS_$(DESIGN_TOP)_reduced_eco = eco_reduced views:reduced_eco
 LAYOUTS_$(DESIGN_TOP)_fast        = fast views:fast
+LAYOUTS_$(DESIGN_TOP)_fast_reduced = fast_reduced views:fast_reduced
 
 signoff:
 	@for config in $(SIGNOFF_CONFIGS); do \
@@ -319,3 +323,6 @@ include hold_probe.mk
 
 # The 1.12 GHz grade of the base block
 include fast.mk
+
+# The 1.12 GHz grade in the reduced outline
+include fast_reduced.mk
