@@ -176,7 +176,7 @@ their bad cases failing, scan shift simulation through all eight chains
 (3,931 bits, chain lengths 1,359 x 4, 1,358, 289, 289, 81: pass; a broken
 chain fails), four-state reset simulation (pass; a floating output fails) and
 the two power-up cases of release 1.1 on the grade's netlist (pass).
-The grade's placed netlist is equivalent to the patched RTL (eqcheck, exit 0;
+The grade's placed netlist is equivalent to the patched RTL (the equivalence tool, exit 0;
 ``make fast_equiv``).
 
 8. Sign-off

@@ -17,7 +17,7 @@ went unchecked.
 ============================
 
 The checkout was a fresh clone of the repository with an empty build folder
-(a link to a folder under /var/cache made for it) and an empty HOME, run with
+(a link to a build folder outside the checkout, made empty for it) and an empty HOME, run with
 only PATH, FLOW_HOME and PYTHON_EXE in the environment. In order:
 
 ==  ==========  ===========================================================  ========================
