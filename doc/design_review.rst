@@ -271,3 +271,45 @@ section 14) are listed in the following table in the same form.
      - minor
      - The integration notes say that a grade swap takes all of the grade's views and regenerates the block's patterns and flat timing, and give the grade's chain lengths.
      - The integration notes; the chain list of the grade's routed netlist (make fast_chain_sync and the scan shift simulation, make fast_scan_shift).
+
+6. Review of the release 1.3 reduced grade
+==========================================
+
+The findings of the review of the plan of the grade in the reduced outline
+(specification section 15) are listed in the following table in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - With the frozen table against the grade's routed base, the channel-write pins excepted and no outline kept, an east edge left at 246.24 um or computed as 236.39 um still passes: logic, ports, pin order and the kept pins are unchanged, and the die goal (at most 40,423 um2) holds either way. The block then fails the reduced slot with SIGNOFF PASS.
+     - serious
+     - The frozen table compares with the released reduced block's routed database and keeps ports, pins, pin order and outline with no exception. The logic is held to the grade by equivalence against the grade's hand-off netlist (its final scan-inserted netlist without taps and fill, scan compared) and by the chain trace against the grade's chain list.
+     - The frozen and equiv groups of the reduced grade's sign-off (configuration opah_grp_fast_reduced); make fast_reduced_chains (placed and routed chains against the grade's, flop by flop; its failing case make fast_reduced_chains_bad); make fast_reduced_abstract (committed abstract equal to the released reduced block's beyond the first line, in CI; its failing case make fast_reduced_abstract_bad). Figures in the record Release 1.3.
+   * - DR-38
+     - After three attempts the reduced grade misses setup by a few ps, so its row stays in tb/pending and the verdict is SIGNOFF OPEN, which the release bars refuse, and section 14 did not say how release 1.3 then goes on.
+     - minor
+     - As for the grade: the release goes on from the best routed database, and the README and integration notes say that the reduced grade is not signed off (specification section 15).
+     - The release 1.3 run of all six configurations and the README. The first layout met setup (+21.1 ps at sign-off), so no attempt was needed and tb/pending has no row.
+   * - DR-39
+     - Section 14 named the setup levers of section 13.3, the first of which is synthesis at the new period, which the frozen netlist forbids, so a resynthesis attempt would fail the logic comparison and could not count as an attempt.
+     - minor
+     - The reduced grade's attempts are threshold and drive changes on the frozen netlist, clock trees, placement of the critical units and the timing ECO (specification section 15).
+     - The record The 1.12 GHz grade in the reduced outline: one layout run, no attempt needed.
+   * - DR-40
+     - The plan said the SRAM rows were clocked 10 to 12 ps early against their launching registers, but an earlier SRAM clock gives more hold at its inputs, so that cannot explain the loss from +9.4 to +3.9 ps.
+     - minor
+     - Reworded: the leads were timed against the mean of all registers, the launchers arrive earlier than the mean, so the leads came out 10 to 12 ps short against them. One term, the SRAM channel, is used for the rule.
+     - The clock-tree stage's SRAM clock report of the reduced grade (leads counted from the launchers), quoted in the record The 1.12 GHz grade in the reduced outline.
+   * - DR-41
+     - Taking the released reduced block's floorplan would undo any macro move that the grade had made for a read path.
+     - minor
+     - The reduced grade's floorplan is the grade's with the east edge at the reduced setting; the grade moved no macro, so the field equals the released reduced block's.
+     - The frozen outline and pins against the released reduced block in the sign-off, and the floorplan check of the routed block (make fast_reduced_checks: macro pairs, orientation, keep-outs, pin sides, chains, layers).

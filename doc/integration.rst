@@ -323,51 +323,85 @@ C1       clock trees and routing of the freeze       c08cdd6   Clock trees, rout
          SIGNOFF PASS
 =======  ==========================================  ========  ======================================
 
-10. Speed grades
-================
+10. Speed grades and slots
+==========================
 
 Release 1.2 adds a 1.12 GHz grade of the base block, ``opah_grp_fast`` (the
-specification, section 14), with the function of release 1.1. For the SoC
-the grade differs from the base block as given in the following table.
+specification, section 14), with the function of release 1.1, and release
+1.3 adds the same grade in the reduced outline, ``opah_grp_fast_reduced``
+(the specification, section 15). The project thus delivers four blocks in two
+outlines and two grades (with the ECO blocks of release 1.1 as the 1.06 GHz
+blocks that carry the release 1.1 function). Each fits one slot, as given in
+the following table; a block is swapped only for one of the same slot.
 
-============================  ================================  ================================
-Item                          Base block (1.0, 1.1)             Grade (1.2)
-============================  ================================  ================================
-clk_core                      943.3 ps, 28.3 ps setup           892.8 ps, 26.8 ps setup
-                              uncertainty                       uncertainty
-Scheduler ports (45%)         424.5 ps inside and outside       401.8 ps inside and outside
-Channel-write ports (50%)     471.7 ps                          446.4 ps
-Register port, transmit bus   as in section 5                   unchanged
-Outline, pins, layers,        246.24 x 164.16 um, section 1     equal (the sign-off's frozen
-abstract                                                        comparison; abstract equal but
-                                                                for its first line)
-Supply                        section 2                         same grid and pins; IR drop in
-                                                                the README
-clk_core insertion, SS        166.1 - 323.0 ps                  152.1 - 304.4 ps
-clk_core insertion, FF        111.4 - 192.3 ps                  105.6 - 183.0 ps
-clk_tx insertion, SS / FF     258.3 - 306.9 / 141.3 - 171.1     238.7 - 285.3 / 134.5 - 162.3
-clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4         72.2 - 85.8 / 40.7 - 48.7
-Scan chains                   section 6.2                       same eight chains and lengths,
-                                                                other order
-============================  ================================  ================================
+============================  ==============  =========  ==================================
+Block                         Slot (outline)  clk_core   Views (views/) and test patterns
+============================  ==============  =========  ==================================
+opah_grp_eco (1.1)            base,           943.3 ps   opah_grp_eco.lef, _ss.lib, _ff.lib;
+                              246.24 x                   patterns from its own netlist, on
+                              164.16 um                  the 1.0 base block's chains
+opah_grp_reduced_eco (1.1)    reduced,        943.3 ps   opah_grp_reduced_eco.lef, _ss.lib,
+                              236.41 x                   _ff.lib; patterns from its own
+                              164.16 um                  netlist, on the 1.0 reduced
+                                                         block's chains
+opah_grp_fast (1.2)           base            892.8 ps   opah_grp_fast.lef, _ss.lib, _ff.lib;
+                                                         patterns from the grade's netlist,
+                                                         on the grade's chains
+opah_grp_fast_reduced (1.3)   reduced         892.8 ps   opah_grp_fast_reduced.lef, _ss.lib,
+                                                         _ff.lib; patterns from the grade's
+                                                         netlist, on the grade's chains
+============================  ==============  =========  ==================================
 
-The insertion delays of the grade come from the layout sessions of its view
-build (``make views VIEWS_BLOCK=fast``), in the same form as section 4.
+The two blocks of a slot have the same outline, pins, pin layers and
+abstract (each abstract equal to its slot's 1.0 abstract but for its first
+line), so the SoC's floorplan and routing to the block do not change with the
+grade. For the SoC the grades differ as given in the following table.
+
+============================  ============================  ============================  ============================
+Item                          Base block (1.0, 1.1)         Grade (1.2, base outline)     Grade (1.3, reduced outline)
+============================  ============================  ============================  ============================
+clk_core                      943.3 ps, 28.3 ps setup       892.8 ps, 26.8 ps setup       as the grade
+                              uncertainty                   uncertainty
+Scheduler ports (45%)         424.5 ps inside and outside   401.8 ps inside and outside   as the grade
+Channel-write ports (50%)     471.7 ps                      446.4 ps                      as the grade
+Register port, transmit bus   as in section 5               unchanged                     unchanged
+Outline, pins, layers,        246.24 x 164.16 um,           equal to the base block       equal to the reduced block
+abstract                      section 1                     (frozen comparison)           (frozen comparison)
+Supply                        section 2                     same grid and pins; IR drop   the reduced block's grid and
+                                                            in the README                 pins; IR drop in the README
+clk_core insertion, SS        166.1 - 323.0 ps              152.1 - 304.4 ps              164.3 - 322.6 ps
+clk_core insertion, FF        111.4 - 192.3 ps              105.6 - 183.0 ps              109.7 - 190.8 ps
+clk_tx insertion, SS / FF     258.3 - 306.9 /               238.7 - 285.3 /               259.1 - 309.5 /
+                              141.3 - 171.1                 134.5 - 162.3                 142.6 - 172.5
+clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4     72.2 - 85.8 / 40.7 - 48.7     69.0 - 82.3 / 38.5 - 46.0
+Scan chains                   section 6.2                   same eight chains and         the grade's chains, flop by
+                                                            lengths, other order          flop
+============================  ============================  ============================  ============================
+
+The insertion delays of each grade come from the layout sessions of its view
+build (``make views VIEWS_BLOCK=fast`` and ``VIEWS_BLOCK=fast_reduced``), in
+the same form as section 4.
 
 A grade swap takes all of the grade's views: abstract, timing models,
-netlist, parasitics, constraints and GDS (``views/README.rst``, section 6).
-The grade's netlist, parasitics, clock trees and scan chain order differ
-from the base block's, so the SoC makes the block's test patterns and its
-flat timing again from the grade's views; patterns made for the 1.0 or 1.1
-block fail on the grade. The grade's chains are those of section 6.2 in
-clock, content class and length: chains 0 to 3 hold 1,359 flip-flops each,
-chain 4 holds 1,358, chains 5 and 6 hold 289 and chain 7 holds 81, counted
-by the scan shift simulation of the grade's routed netlist
-(``make fast_scan_shift``). Their order comes from the grade's own
-placement. Every synchronizer stage, the two arming stages of release 1.1
-among them, stays out of scan.
+netlist, parasitics, constraints and GDS (the views document, sections 6
+and 7). The grade's netlist, parasitics, clock trees and scan chain order
+differ from the 1.06 GHz blocks', so the SoC makes the block's test patterns
+and its flat timing again from the grade's views; patterns made for the 1.0
+or 1.1 blocks fail on either grade. The grade's chains are those of section
+6.2 in clock, content class and length: chains 0 to 3 hold 1,359 flip-flops
+each, chain 4 holds 1,358, chains 5 and 6 hold 289 and chain 7 holds 81,
+counted by the scan shift simulation of the grade's routed netlist
+(``make fast_scan_shift``). Their order comes from the grade's own placement.
+Every synchronizer stage, the two arming stages of release 1.1 among them,
+stays out of scan.
 
-The grade exists in the base outline only. Once the outline change of
-section 1 is made, an SoC with the reduced slot cannot place the grade: its
-east edge and its 142 ``chw_*`` pins lie 9.83 um inside the grown neighbour. The
-grade in the reduced outline is not part of release 1.2.
+The reduced grade keeps the grade's netlist and chains: its chains equal the
+grade's flop by flop (``make fast_reduced_chains``, after placement and after
+routing), with the same lengths (1,359 in chains 0 to 3, 1,358 in chain 4,
+289 in chains 5 and 6, 81 in chain 7, counted by the scan shift simulation of
+its routed netlist, ``make fast_reduced_scan_shift``), and its logic is
+equivalent to the grade's netlist with the scan compared (the sign-off's
+equivalence check). Patterns made from the grade's netlist therefore load the
+same flip-flops in the same order in both outlines; each block's timing
+models, parasitics and clock trees are its own, so the SoC's flat timing and
+the patterns' timing are made from the views of the block in the slot.

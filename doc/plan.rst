@@ -942,5 +942,86 @@ Bench goals                        batch at most 10,600 cycles, latency at most 
                                    cycles, at the grade's clock
 =================================  ===================================================
 
-The grade exists in the base outline only. An SoC with the reduced slot needs
-the grade in the reduced outline, which release 1.2 does not contain.
+Release 1.2 built the grade in the base outline only; release 1.3 adds it in
+the reduced outline (section 15).
+
+
+15. The 1.12 GHz grade in the reduced outline, release 1.3
+==========================================================
+
+Release 1.3 adds opah_grp_fast_reduced, the grade of section 14 laid out in
+the reduced outline of section 11 (236.41 x 164.16 um), so that an SoC with
+the reduced slot can take the faster clock. It is to the grade what the
+released reduced block is to the base block. Its outline and all 925 pins
+equal the released reduced block's, so its abstract equals that block's but
+for its first line, and it drops into the reduced slot. Its function is that
+of release 1.1, and its clocks, constraints, design description and limits
+are the grade's, unchanged: no constraint file is copied for it.
+
+The netlist is the logic of the grade's routed netlist, frozen, by the reduced
+flow of section 11: taps, fill and every buffer are taken out, the
+scan-swapped, stitched flip-flops, the repaired logic and every register name
+are kept, nothing is synthesized, swapped or stitched, and repair only sizes
+cells (threshold swaps included) and adds buffers. The chains are traced after
+placement and after routing and compared with the grade's chain list, flop by
+flop, so the chain order is the grade's and not the released reduced block's.
+The floorplan is the grade's with the east edge at the reduced setting, by the
+same scripts; the grade moved no macro, so the macro field and every pin come
+out where the released reduced block has them. The layout settings are the
+grade's: each SRAM channel's clock lead counts from the registers that launch
+into that channel, and the eight synchronizer stages stay out of scan. The
+clock trees are built new, and a timing ECO stage on the routed database
+would follow only if routing left violations.
+
+The sign-off configuration holds the block to the slot and the logic to the
+grade. Its frozen table compares the routed layout with the released reduced
+block's and keeps ports, pins, pin order and outline with no exception, which
+puts the north, south and west pins at the base coordinates and the east pins
+at the released reduced block's. Its reference netlist is the grade's hand-off
+netlist (its final netlist without taps and fill), with the scan declared as
+present at the synthesis stage, so that the equivalence compares the scan too.
+Its views (abstract, SS and FF timing models) are rebuilt from the layout and
+compared with the committed ones.
+
+The netlist is frozen, so synthesis is not a lever for timing. If setup at SS
+misses, the attempts are threshold and drive changes on the frozen netlist,
+the clock trees, placement of the critical units and the timing ECO on the
+routed database; after three different, well-founded attempts the best figure
+and what limits it stay in tb/pending and the README, the release goes on
+with the best routed database, and the README and the integration notes say
+that the reduced grade is not signed off. A miss of the frozen pins, pin order
+or outline, of the equivalence with the grade's netlist, or of a released
+configuration is never left open. The transmit bus inputs' hold counts from
+the port budgets' reference register on one stage branch of clk_tx while the
+first stage captures on the other; should that hold get thinner in the
+reduced outline, the fix belongs in the clk_tx tree (both branches balanced,
+as a setting whose default keeps the released layouts), not in hold buffers
+on the 288 bus inputs.
+
+The targets of the reduced grade are given in the following table. The README
+gives the measured value of each and the build it comes from.
+
+=================================  ===================================================
+Item                               Target
+=================================  ===================================================
+Setup, functional mode             SS, 892.8 ps with 26.8 ps uncertainty and 5% OCV,
+                                   worst slack at least 0, TNS 0
+Setup, shift mode                  SS, as released (100 MHz)
+Hold, both modes                   FF, 8 ps uncertainty, worst slack at least 0
+Port budgets, port register skew   as the limits give; every clock's port registers
+                                   within the bound of section 9.2
+SLVT share                         at most 25% of cells
+Cells and utilization              counted; about 53% of 38,809 um2
+IR drop                            at most 3% with 1.5 mW per SRAM, at the block's
+                                   power
+DRC, LVS                           as released
+Pins, pin order, outline           equal to the released reduced block's (frozen
+                                   comparison); north, south and west pins thereby
+                                   at the base coordinates
+Abstract                           equal to the released reduced block's but for its
+                                   first line
+Logic and scan                     equivalent to the grade's netlist, scan included;
+                                   chains equal to the grade's, flop by flop
+Bench goals                        as the grade: batch at most 10,600 cycles, latency
+                                   at most 256 cycles, at the grade's clock
+=================================  ===================================================
