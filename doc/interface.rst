@@ -172,7 +172,7 @@ mapper                                      stage. Candidates whose results arri
                                             one whole set (section 5.3 of the specification).
 Shadow threshold write while a commit is    Not possible: the commit is acknowledged only after the
 pending                                     copy, and the master makes one access at a time.
-Last channel word accepted before edge 3   The word can be dropped and never written; the sender writes
+Last channel word accepted before edge 3    The word can be dropped and never written; the sender writes
 of rst_core_n                               it again after the reset.
 Candidate without a result taken by edge 2  The candidate is lost with the queue and pipeline and gives no
 of rst_core_n                               result; the scheduler offers it again after the reset.

@@ -385,7 +385,7 @@ the remaining index set R and updates the entries a_ij with i >= j in R.
 Each sum of two products is formed exactly before the shift. The step computes
 the Schur complement a_ij - a_ip a_pj / a_pp, in which every entry stays
 within the range of the original matrix. Because the matrix is positive
-semi-definite, |a_ip|^2 <= a_ii a_pp, so |u_i| <= sqrt(a_ii * 2^15) < 2^16 with
+semi-definite, ``|a_ip|^2 <= a_ii a_pp``, so ``|u_i| <= sqrt(a_ii * 2^15) < 2^16`` with
 a_ii < 2^17. The rounding of steps 4 to 6 and of INVSQRT moves this by a few
 units at most, so the saturation of step 4, at 2^17, is never reached.
 
