@@ -47,6 +47,22 @@ opah_grp_fast,setup_slack_ns,0.032622
 opah_grp_fast,synth_cells,43313
 opah_grp_fast,timed_endpoints,40954
 opah_grp_fast,wire_length_um,447703
+opah_grp_fast_reduced,bench_batch_cycles,10321
+opah_grp_fast_reduced,bench_latency_cycles,240
+opah_grp_fast_reduced,cell_area_um2,7146.42
+opah_grp_fast_reduced,core_area_um2,38809.4
+opah_grp_fast_reduced,die_area_um2,38809.4
+opah_grp_fast_reduced,excepted_endpoints,335
+opah_grp_fast_reduced,exceptions,12
+opah_grp_fast_reduced,hold_slack_ns,0.004756
+opah_grp_fast_reduced,max_delays_ns,0.8928
+opah_grp_fast_reduced,multicycles,3
+opah_grp_fast_reduced,period_ns,0.8928
+opah_grp_fast_reduced,power_mw,118.759
+opah_grp_fast_reduced,setup_slack_ns,0.021114
+opah_grp_fast_reduced,synth_cells,48170
+opah_grp_fast_reduced,timed_endpoints,40954
+opah_grp_fast_reduced,wire_length_um,441006
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
