@@ -148,12 +148,43 @@ overflow, and the router left no violation.
 7. Sign-off
 ===========
 
-The sign-off figures come from the whole sign-off of the block in the clean
-checkout of the release run; the record Release 1.3 gives the verdicts. In
-the working build, the timing group of the same layout gave setup +21.1 ps at
-SS in func and hold +4.8 ps at FF, and the groups lock, design, size, equiv,
-structure, frozen, placement, macros, grid, routing, rebuilt, crossings and
-power passed (``--only`` runs).
+The block's whole sign-off ran in the clean checkout of the release run
+(``make signoff SIGNOFF_CONFIGS=opah_grp_fast_reduced SIGNOFF_FLAGS=--record``
+at commit 2c54bdf): SIGNOFF PASS, 30 checks passed, with antenna, levels,
+faults and record not applicable (the run recorded the figures). Its views
+were rebuilt equal to the committed ones (rebuilt 3 of 3), so the clean
+checkout built the same layout as the working build, whose timing group had
+given the same slacks. The record Release 1.3 gives the release verdicts.
+The main figures, against the grade's recorded ones, are given in the
+following table.
+
+==================================  ==================  ======================
+Figure (sign-off)                   Grade (F1)          Reduced grade (FR1)
+==================================  ==================  ======================
+Die, core                           246.24 x 164.16 um  236.412 x 164.16 um,
+                                                        38,809.4 um2
+Setup, func SS                      +32.6 ps            +21.1 ps
+Setup, shift SS                     +579.3 ps           +585.9 ps
+Hold, func FF                       +4.7 ps             +8.3 ps
+Hold, shift FF                      +4.7 ps             +4.8 ps
+TNS                                 0                   0
+Power (func workload, TT)           118.7 mW            118.8 mW
+IR drop                             1.05% (7.36 mV)     1.05% (7.36 mV)
+Placed cells, reference cells       48,170, 43,313      48,960, 48,170 (the
+                                                        grade's hand-off
+                                                        netlist)
+Cell area, utilization              7,093.8 um2, 51.0%  7,146.4 um2, 53.3%
+Port register skew (worst clock)    6.1 ps              7.6 ps (clk_core, FF)
+DRC, router violations, LVS         0, 0, pass          0, 0, pass
+Frozen (ports, pins, pin order,     4 of 4 against the  4 of 4 against the
+outline)                            base block          released reduced block
+Equivalence                         6 of 6              6 of 6: 7,461 registers
+                                                        and 397 outputs equal
+                                                        to the grade's netlist,
+                                                        scan included
+Mutants killed (all, control)       29 of 30, 19 of 20  29 of 30, 19 of 20
+Bench batch, latency (cycles)       10,321, 240         10,321, 240
+==================================  ==================  ======================
 
 The worst setup path at SS runs from u_solver.column_re[38] (SDFHx1 in RVT,
 114.5 ps clock to output) through OA222, NAND2, XOR2, AND2, AO222, four full
