@@ -31,7 +31,9 @@ and ideal clocks, and after routing the layout tool's extraction.
   (``SCAN_STITCH = 0``), the hook that keeps the logic in every repair, and the
   grade's two settings: SRAM channel leads from their launching registers
   (``SRAM_LEAD_REFERENCE = launchers``) and eight synchronizer stages out of
-  scan (``SYNC_STAGES = 8``). All of them stand in ``fast_reduced.mk``.
+  scan (``SYNC_STAGES = 8``; with no swap it changes nothing here, and the
+  eight stages stay out of scan because the grade's chains, which the block
+  keeps, leave them out). All of them stand in ``fast_reduced.mk``.
 
 2. Floorplan
 ============
