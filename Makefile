@@ -35,7 +35,7 @@ export CELL_AREA_UM2 CORE_UTIL_PCT CORE_ASPECT EAST_CUT_PCT EAST_CLEAR_PCT PIN_C
 export SNR_IN_ROW_MIN_UM MACRO_HALO_UM CHANNEL_ROWS_UM TAP_DISTANCE_UM FLOORPLAN_HOOK
 export PDN_M5_PITCH_UM PDN_M6_PITCH_UM PDN_M7_WIDTH_UM PDN_M7_PITCH_UM PDN_M7_OFFSET_UM
 export PLACE_DENSITY TXB_STRIP_UM SCAN_CHAINS SCAN_STITCH MAX_FANOUT SETUP_MARGIN_PS SIGNAL_LAYERS CLOCK_LAYERS
-export CLOCK_RC_LAYER TRUNK_BUFFER CTS_MAX_SKEW_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_BUFFER HOLD_MARGIN_PS
+export CLOCK_RC_LAYER TRUNK_BUFFER CTS_MAX_SKEW_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_BUFFER HOLD_MARGIN_PS SRAM_GATE_CELL
 export PORT_WINDOW_PCT PORT_WINDOW_PS PORT_BUFFER
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR ROUTE_DIR FUNC_SDC SHIFT_SDC MACRO_LIBS
 export RTL_FILES
@@ -243,7 +243,7 @@ signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 # configuration and the project's own checks on each final netlist.
 # A miss of any fails unless tb/pending, the project's one list of
 # open items, lists it.
-# SIGNOFF_CONFIGS picks configurations by name (all six unless set).
+# SIGNOFF_CONFIGS picks configurations by name (all seven unless set).
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
@@ -257,9 +257,10 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
 # (48 GB), each run's own process holding about 8 GB.
 SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
                $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff \
-               $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff $(DESIGN_TOP)_fast_reduced:$(FRED_DIR)/signoff
+               $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff $(DESIGN_TOP)_fast_reduced:$(FRED_DIR)/signoff \
+               $(DESIGN_TOP)_lp_reduced:$(LP_DIR)/signoff
 SIGNOFF_CONFIGS ?= $(DESIGN_TOP) $(DESIGN_TOP)_reduced $(DESIGN_TOP)_eco $(DESIGN_TOP)_reduced_eco $(DESIGN_TOP)_fast \
-                   $(DESIGN_TOP)_fast_reduced
+                   $(DESIGN_TOP)_fast_reduced $(DESIGN_TOP)_lp_reduced
 SIGNOFF_PICKED = $(foreach entry,$(SIGNOFF_RUNS),$(if $(filter $(firstword $(subst :, ,$(entry))),$(SIGNOFF_CONFIGS)),$(entry)))
 # Own checks of each configuration
 CHECKS_$(DESIGN_TOP)             = $(OWN_CHECKS)
@@ -268,6 +269,7 @@ CHECKS_$(DESIGN_TOP)_eco         = $(ECO_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_reduced_eco = $(RED_ECO_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_fast        = $(FAST_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_fast_reduced = $(FRED_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_lp_reduced  = $(LP_OWN_CHECKS)
 
 # Layouts and views of the picked configurations
 LAYOUTS_$(DESIGN_TOP)             = $(FINAL_GDS) views
@@ -276,6 +278,7 @@ LAYOUTS_$(DESIGN_TOP)_eco         = eco_base views:eco
 LAYOUTS_$(DESIGN_TOP)_reduced_eco = eco_reduced views:reduced_eco
 LAYOUTS_$(DESIGN_TOP)_fast        = fast views:fast
 LAYOUTS_$(DESIGN_TOP)_fast_reduced = fast_reduced views:fast_reduced
+LAYOUTS_$(DESIGN_TOP)_lp_reduced  = lp_reduced views:lp_reduced
 
 signoff:
 	@for config in $(SIGNOFF_CONFIGS); do \
@@ -326,3 +329,6 @@ include fast.mk
 
 # The 1.12 GHz grade in the reduced outline
 include fast_reduced.mk
+
+# The low-power block for the reduced slot
+include lp_reduced.mk

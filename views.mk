@@ -18,11 +18,11 @@ VIEWS_NAME   = $(DESIGN_TOP)_$(VIEWS_BLOCK)
 VIEWS_MAKE   = views VIEWS_BLOCK=$(VIEWS_BLOCK)
 endif
 
-# The ECO blocks have shift constraints of their own, the grade in
-# either outline both modes' and its crossing file
+# The ECO and low-power blocks have shift constraints of their own,
+# the grade in either outline both modes' and its crossing file
 VIEWS_FUNC_SDC  = $(FUNC_SDC)
 VIEWS_SDC_FILES = $(SDC_FILES)
-ifneq ($(filter eco reduced_eco,$(VIEWS_BLOCK)),)
+ifneq ($(filter eco reduced_eco lp_reduced,$(VIEWS_BLOCK)),)
 VIEWS_SHIFT_SDC = $(ECO_SHIFT_SDC)
 else ifneq ($(filter fast fast_reduced,$(VIEWS_BLOCK)),)
 VIEWS_FUNC_SDC  = $(FAST_FUNC_SDC)

@@ -77,14 +77,28 @@ set_dont_touch [get_nets $port_nets]
 # --------------------------------------------------------------
 # The macros are clocked after the tree, from a buffer of their
 # own at each pin channel, so that they can lead their registers.
+# A macro behind a clock gate gives up the gate's clock pin instead,
+# and the gate moves to the channel.
+proc macro_gate {inst} {
+    foreach driver [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+set sram_macros {}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
+    set gate [macro_gate $inst]
+    set iterm [expr {$gate eq "" ? [$inst findITerm clk] : [$gate findITerm CLK]}]
     if {[[$iterm getNet] getName] ne "clk_core"} {
         error "cts: [$inst getName] is not clocked by clk_core"
     }
     $iterm disconnect
+    lappend sram_macros $inst
     lappend sram_clock_pins $iterm
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_core"
@@ -165,22 +179,22 @@ set row_buffers [dict create \
 # where the pins are at the far end.
 set reach [ord::microns_to_dbu [expr {$env(CHANNEL_ROWS_UM) - 1.0}]]
 set channels {}
-foreach left $sram_clock_pins {
-    set left_box [[$left getInst] getBBox]
-    foreach right $sram_clock_pins {
-        set right_box [[$right getInst] getBBox]
+foreach left $sram_macros left_pin $sram_clock_pins {
+    set left_box [$left getBBox]
+    foreach right $sram_macros right_pin $sram_clock_pins {
+        set right_box [$right getBBox]
         set gap [expr {[$right_box xMin] - [$left_box xMax]}]
         if {$gap < [ord::microns_to_dbu 5.0] || $gap > [ord::microns_to_dbu 12.0]} continue
         if {[$right_box yMax] < [$left_box yMin] || [$right_box yMin] > [$left_box yMax]} continue
         set row [expr {[$left_box yMax] == [$core yMax] ? "north" : "south"}]
-        set pin_y [lindex [center [$left getBBox]] 1]
+        set pin_y [lindex [center [[$left findITerm clk] getBBox]] 1]
         set spot_x [expr {([$left_box xMax] + [$right_box xMin]) / 2}]
         if {$row eq "north"} {
             set spot_y [expr {min($pin_y, min([$left_box yMin], [$right_box yMin]) + $reach)}]
         } else {
             set spot_y [expr {max([$left_box yMax], [$right_box yMax]) - [ord::microns_to_dbu 1.0]}]
         }
-        lappend channels [list $left $right [list $spot_x $spot_y] $row]
+        lappend channels [list $left $right [list $spot_x $spot_y] $row $left_pin $right_pin]
     }
 }
 if {[llength $channels] * 2 != [llength $sram_clock_pins]} {
@@ -189,12 +203,24 @@ if {[llength $channels] * 2 != [llength $sram_clock_pins]} {
 
 set sram_buffers {}
 foreach channel $channels {
-    lassign $channel left right spot row
+    lassign $channel left right spot row left_pin right_pin
     set buffer [clock_buffer "sram_clock_[llength $sram_buffers]" $spot \
         [[[dict get $row_buffers $row] findITerm Y] getNet]]
-    $left connect [[$buffer findITerm Y] getNet]
-    $right connect [[$buffer findITerm Y] getNet]
+    $left_pin connect [[$buffer findITerm Y] getNet]
+    $right_pin connect [[$buffer findITerm Y] getNet]
     lappend sram_buffers $buffer
+
+    # Gates beside the buffer, one on each side. The synthesized
+    # gate is too weak for the macro's clock pin and would cost the
+    # lead about 70 ps, so it takes a stronger cell.
+    set side [ord::microns_to_dbu 1.5]
+    foreach pin [list $left_pin $right_pin] offset [list -$side $side] {
+        set gate [$pin getInst]
+        if {[[$gate getMaster] isBlock]} continue
+        $gate swapMaster [[ord::get_db] findMaster $env(SRAM_GATE_CELL)]
+        $gate setLocation [expr {[lindex $spot 0] + $offset}] [lindex $spot 1]
+        $gate setPlacementStatus PLACED
+    }
 }
 global_connect
 detailed_placement
@@ -245,9 +271,9 @@ if {$lead_reference ni {mean launchers}} { error "cts: SRAM_LEAD_REFERENCE is $l
 set channel_launchers {}
 if {$lead_reference eq "launchers"} {
     foreach channel $channels {
-        set pins [lmap iterm [launching_registers [list [[lindex $channel 0] getInst] [[lindex $channel 1] getInst]]] {
+        set pins [lmap iterm [launching_registers [lrange $channel 0 1]] {
             get_pins "[[$iterm getInst] getName]/CLK"}]
-        if {![llength $pins]} { error "cts: no launching registers for [[[lindex $channel 0] getInst] getName]" }
+        if {![llength $pins]} { error "cts: no launching registers for [[lindex $channel 0] getName]" }
         lappend channel_launchers $pins
     }
 }
@@ -272,7 +298,7 @@ proc sram_leads {} {
     set index 0
     foreach channel $channels {
         dict lappend leads [lindex $channel 3] \
-            [expr {[channel_reference $index] - [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]}]
+            [expr {[channel_reference $index] - [fast_arrival [get_pins [[lindex $channel 0] getName]/clk]]}]
         incr index
     }
     return $leads
@@ -318,10 +344,10 @@ puts $sram_report "# leads count from the $lead_reference arrival"
 puts $sram_report [format "%-16s %10s %8s %12s  %s" buffer arrival_ps lead_ps reference_ps macros]
 set index 0
 foreach buffer $sram_buffers channel $channels {
-    set arrival [fast_arrival [get_pins [[[lindex $channel 0] getInst] getName]/clk]]
+    set arrival [fast_arrival [get_pins [[lindex $channel 0] getName]/clk]]
     set reference [channel_reference $index]
     puts $sram_report [format "%-16s %10.1f %8.1f %12.1f  %s %s" [$buffer getName] $arrival \
-        [expr {$reference - $arrival}] $reference [[[lindex $channel 0] getInst] getName] [[[lindex $channel 1] getInst] getName]]
+        [expr {$reference - $arrival}] $reference [[lindex $channel 0] getName] [[lindex $channel 1] getName]]
     incr index
 }
 close $sram_report

@@ -70,6 +70,8 @@ CTS_MAX_SKEW_PS ?= 20
 # The SRAMs lead their registers by this much at the fast corner
 SRAM_CLOCK_LEAD_PS ?= 40
 SRAM_CLOCK_BUFFER  ?= BUFx24_ASAP7_75t_SL
+# Cell of a clock gate between a channel buffer and its macro
+SRAM_GATE_CELL     ?= ICGx4DC_ASAP7_75t_R
 HOLD_MARGIN_PS  ?= 5
 # Buffer between a port and the logic it meets
 PORT_BUFFER     ?= BUFx4_ASAP7_75t_R

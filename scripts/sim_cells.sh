@@ -5,7 +5,7 @@
 # Usage: sim_cells.sh OUT_DIR
 # Writes OUT_DIR/cells.v with a functional model of every ASAP7
 # cell of the three flavours in use, read from the slow Liberty.
-# Clock gates have no function in Liberty; tb/models has one.
+# Clock gates take their function from the model in tb/models.
 set -euo pipefail
 
 out=${1:?usage: sim_cells.sh OUT_DIR}
@@ -28,6 +28,16 @@ for flavor in R L SL; do
   for cell in TAPCELL FILLER FILLERxp5; do
     printf 'module %s_ASAP7_75t_%s;\nendmodule\n' "$cell" "$flavor" >> "$out/cells.v"
   done
+done
+
+# Clock gates have no function in Liberty. The sizes that the layout
+# may choose take the function of the model in tb/models, since every
+# size has the same state table.
+model=$(dirname "$0")/../tb/models/ICGx1_ASAP7_75t_R.sv
+test -f "$model" || { echo "sim_cells: no clock gate model $model" >&2; exit 1; }
+for cell in $(grep -ho 'cell (ICG[^)]*)' "${libs[@]}" | sed 's/cell (\(.*\))/\1/' | sort -u); do
+    [ "$cell" = ICGx1_ASAP7_75t_R ] && continue
+    sed "s/ICGx1_ASAP7_75t_R/$cell/" "$model" >> "$out/cells.v"
 done
 
 count=$(grep -c '^module' "$out/cells.v")
