@@ -240,23 +240,26 @@ lp_reduced_scan_shift lp_reduced_scan_shift_bad lp_reduced_reset_sim lp_reduced_
 lp_reduced_chain_sync: $(LP_FINAL_DEF) $(LP_ROUTE_DIR)/chains.txt
 	python3 scripts/chain_sync_check.py $(LP_ROUTE_DIR)/chains.txt $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SYNC)
 
-lp_reduced_powerup_netlist: $(ECO_DESIGN) $(LP_FINAL_DEF)
+lp_reduced_powerup_netlist: $(ECO_DESIGN) $(LP_FINAL_DEF) $(SIM_DIR)/cells.v
 	$(ECO_BENCH) --netlist $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(LP_DIR)/powerup expect_pass
 
 # --------------------------------------------------------------
 # SRAM gating from the sign-off's per-instance power
 # --------------------------------------------------------------
-# The block's own sign-off, and the released reduced ECO block's,
-# whose macros are clocked on every cycle and must fail.
-LP_POWER_DIR     = $(LP_DIR)/signoff
-RED_ECO_POWER_DIR = $(RED_ECO_DIR)/signoff
+# The block's own sign-off, and the power group of the released
+# reduced ECO block's, whose macros are clocked on every cycle and
+# must fail.
+LP_POWER_DIR      = $(LP_DIR)/signoff
+RED_ECO_POWER_DIR = $(RED_ECO_DIR)/signoff_power
 
 lp_reduced_sram_gating:
 	python3 scripts/sram_gating_check.py $(LP_POWER_DIR)
 
-lp_reduced_sram_gating_bad:
-	@test -f $(RED_ECO_POWER_DIR)/power/instances.tsv || \
-	  { echo "lp_reduced_sram_gating_bad: no sign-off of the released reduced ECO block in $(RED_ECO_POWER_DIR)"; exit 1; }
+$(RED_ECO_POWER_DIR)/power/instances.tsv: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_DESIGN)
+	$(SIGN_TOOL) run $(RED_ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only power --out $(RED_ECO_POWER_DIR)
+
+lp_reduced_sram_gating_bad: $(RED_ECO_POWER_DIR)/power/instances.tsv
+	@mkdir -p $(LP_DIR)
 	@if python3 scripts/sram_gating_check.py $(RED_ECO_POWER_DIR) > $(LP_DIR)/sram_gating_bad.txt; \
 	  then echo "lp_reduced_sram_gating_bad: the ungated block passed"; exit 1; \
 	  else tail -3 $(LP_DIR)/sram_gating_bad.txt; echo "lp_reduced_sram_gating_bad: failed as it must"; fi
