@@ -313,3 +313,40 @@ form.
      - minor
      - The reduced grade's floorplan is the grade's with the east edge at the reduced setting; the grade moved no macro, so the field equals the released reduced block's.
      - The frozen outline and pins against the released reduced block in the sign-off, and the floorplan check of the routed block (make fast_reduced_checks: macro pairs, orientation, keep-outs, pin sides, chains, layers).
+
+7. Review of the release 1.4 low-power block
+============================================
+
+The findings of the review of the plan of the low-power block for the reduced
+slot (specification section 16) are listed in the following table in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - An SRAM clock gate held open (a stuck enable, or an enable wider than the macro's chip enable) changes nothing at any port, since the macro ignores an edge without chip enable, so every bench run passes. It costs about 2.85 x (1 - duty) = 2.8 mW for the user table, which leaves the estimate under the 65 mW target, so the gating would be unverified. A survivor whose only effect is on an idle RAM's pins is set aside by the sign-off's mutants and does not block the release.
+     - serious
+     - An own check reads the sign-off's per-instance power of the final netlist and holds each SRAM to its gated figure (1.5 mW fixed, its leakage and pins, and 2.85 mW times its chip-enable duty, with a margin of 10% of the gated part plus one point of duty). It fails on the released reduced ECO block. A survivor that is not set aside gets a better test in a bench patch that only adds cases or checks.
+     - make lp_reduced_sram_gating (scripts/sram_gating_check.py on the block's sign-off) and its failing case make lp_reduced_sram_gating_bad on the released reduced ECO block's sign-off (20 of 20 macros over their bound); the mutants of configuration opah_grp_lp_reduced (in CI by make lp_reduced_bench_ci). Figures in the record The low-power block for the reduced slot.
+   * - DR-43
+     - The first plan of the change named the tracker's best-group registers as gating candidates. The best-group word loads on the same compare result as the best score, and with a gate that result ends at the gate's enable pin, clocked earlier than the flip-flops by the gate's delay and subtree, plus the latch setup, which is longer than the one-cycle loop that cannot be pipelined.
+     - minor
+     - Every register that loads on the compare result keeps its multiplexer. Register gate enables also include the domain's synchronized reset, so a gated register still takes its synchronous reset.
+     - The clock gating patch (best_tracker unchanged); setup at SS of the low-power block with the tracker's worst path in its record; the bench's reset runs on the final netlist in the sign-off's gate simulation and the four-state reset simulation make lp_reduced_reset_sim.
+   * - DR-44
+     - The specification, section 9.2, said the read paths pay for the SRAM clock lead, but a macro clocked L early gives its read paths L more setup and takes L from the paths into it. The plan cited the read slack for the new gate enable, which is an input path that loses L, the gate's delay and its latch setup.
+     - minor
+     - Section 9.2 corrected. The gate enable's slack is the chip-enable path's slack at the macro less the gate's delay and the difference of the setup times; each macro's chip-enable slack at SS is read from the released reduced block first and given in the run record.
+     - The record The low-power block for the reduced slot: chip-enable slack per macro at SS of the released reduced ECO block, and the gate enable slack after routing.
+   * - DR-45
+     - The plan of release 1.3 let it ship with the reduced grade's setup in tb/pending, while the plan of release 1.4 required every released configuration to repeat its figures and allowed only the low-power rows at release 1.4, so release 1.4 could never close after such a release.
+     - minor
+     - Release 1.3 left no row, so the case does not arise. A row released earlier would be carried with its recorded figure.
+     - The release 1.4 run of all seven configurations and tb/pending as committed (the record Release 1.4).

@@ -405,3 +405,68 @@ equivalence check). Patterns made from the grade's netlist therefore load the
 same flip-flops in the same order in both outlines; each block's timing
 models, parasitics and clock trees are its own, so the SoC's flat timing and
 the patterns' timing are made from the views of the block in the slot.
+
+11. Low-power block for the reduced slot
+========================================
+
+Release 1.4 adds ``opah_grp_lp_reduced`` (the specification, section 16), a
+1.06 GHz block for the reduced slot with the function of release 1.1 whose
+SRAM and register clocks are gated by use. It has every clock, mode, limit,
+pin and the outline of ``opah_grp_reduced_eco``, so it takes that block's
+place without a change to the SoC's floorplan or routing. Its abstract equals
+the released reduced block's but for its first line, and its netlist, chains,
+clock trees, parasitics and timing models are its own. The SoC therefore takes
+all of its views (``opah_grp_lp_reduced.lef``, ``_ss.lib``, ``_ff.lib``, with
+the netlist, parasitics, constraints and GDS that ``make views
+VIEWS_BLOCK=lp_reduced`` writes) and makes the block's test patterns and its
+flat timing again from them.
+
+The power on the workload is an estimate, as every SRAM figure of the project,
+because the macros have a typical view only. The figures of the sign-off's
+power check at TT are given in the following table.
+
+=========================  ==================  ==================
+Item                       Reduced ECO block   Low-power block
+=========================  ==================  ==================
+Power on the workload      114.0 mW            56.8 mW
+SRAMs                      89.6 mW             35.6 mW
+Logic and clock tree       24.4 mW             21.3 mW
+IR drop, worst rail        1.01% (7.09 mV)     0.74% (5.17 mV)
+=========================  ==================  ==================
+
+The SRAM figure keeps the specification's 1.5 mW per macro, so 30.0 mW of it
+does not depend on use. A macro is clocked only in cycles with its chip enable,
+so its share of the clock energy follows its duty in the SoC's traffic: on the
+workload a channel bank is clocked in 4.2% of the cycles and the SNR memory in
+32.1%. A traffic with more candidates per batch raises the SNR memory's and
+the banks' duty and the power with them, up to 2.85 mW per macro at a duty of
+one. The figure does not include glitch power, which the sign-off's
+activity, taken without cell delays, leaves out.
+
+The port budgets, the port register skew bound and the scan ports are those of
+sections 5 and 6. The clock insertion delays from the view build are given in
+the following table in the form of section 4, rise to rise, with the reduced
+ECO block's beside them.
+
+=============================  ======================  ======================
+Clock and corner               Reduced ECO block       Low-power block
+=============================  ======================  ======================
+clk_core, SS                   181.9 - 332.3 ps        215.9 - 347.5 ps
+clk_core, FF                   112.9 - 197.3 ps        123.8 - 200.7 ps
+clk_tx, SS / FF                253.1 - 304.5 /         261.0 - 310.9 /
+                               141.1 - 167.6           143.9 - 171.7
+clk_reg, SS / FF               72.4 - 86.5 /           73.1 - 86.7 /
+                               40.9 - 49.4             40.3 - 48.5
+=============================  ======================  ======================
+
+The earliest clk_core sinks are SRAM clock pins in both blocks; in the
+low-power block their clock passes the SRAM gate (ICGx4DC), so the earliest
+arrival is later. The chains are those of section 6.2 in clock, content class
+and length: chains 0 to 3 hold 1,359 flip-flops each, chain 4 holds 1,358,
+chains 5 and 6 hold 289 and chain 7 holds 81, counted by the scan shift
+simulation of the block's routed netlist (``make lp_reduced_scan_shift``).
+Their order comes from the block's own placement, so patterns made for the
+1.0 or 1.1 reduced blocks fail on it. Every clock gate has scan_en on its test
+enable, so shift clocks every flip-flop and every SRAM as before. Every
+synchronizer stage, the two arming stages of release 1.1 among them, stays
+out of scan.

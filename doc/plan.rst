@@ -753,8 +753,9 @@ The clk_core tree starts at a trunk buffer in the middle of the central band.
 The SRAM inputs need 50 ps of hold in their only (typical) view, so the SRAM
 clock pins are disconnected before the tree is built and driven after it from
 a buffer at each channel mouth, fed from a higher branch, so that the macros
-are clocked about 40 ps before the registers that drive them. The read paths
-have the slack to pay for this. The clk_tx tree has one branch for each stage
+are clocked about 40 ps before the registers that drive them. The paths into
+the macros (address, data, chip and write enables) pay for the lead at setup,
+and the read paths gain it. The clk_tx tree has one branch for each stage
 row. Registers at ports must lie within 5% of the period or 30 ps of their
 clock's mean arrival.
 
@@ -1025,3 +1026,176 @@ Logic and scan                     equivalent to the grade's netlist, scan inclu
 Bench goals                        as the grade: batch at most 10,600 cycles, latency
                                    at most 256 cycles, at the grade's clock
 =================================  ===================================================
+
+16. Low-power block for the reduced slot, release 1.4
+=====================================================
+
+Release 1.4 adds opah_grp_lp_reduced, a block for the reduced slot with the
+function of release 1.1, clk_core at 1.06 GHz and every other clock, mode,
+limit, pin and the outline of the released reduced ECO block, at a much lower
+power on the sustained workload. Its netlist, chains, layout and timing
+models are new. Its abstract equals the released reduced block's but for its
+first line, so it drops into the same slot.
+
+16.1 Where the power goes
+-------------------------
+
+The released reduced ECO block draws 114.0 mW on the workload at the typical
+corner (release 1.3 run of that configuration). The split is given in the
+following table.
+
+==============================  ========  =============================================
+Part                            mW        Cause
+==============================  ========  =============================================
+SRAM, fixed                     30.0      1.5 mW per macro, added to all 20
+SRAM, clock pins                57.0      1.345 pJ per edge, rise and fall, on every
+                                          core cycle whether or not the macro is
+                                          selected (2.85 mW per macro)
+SRAM, other pins and leakage    2.6       from the macros' typical view
+Flip-flops                      10.4      7,461 flip-flops, 6,700 or so of them clocked
+                                          on every core edge
+Clock network                   4.5       425 buffers
+Other logic                     9.4
+==============================  ========  =============================================
+
+A channel bank is selected in about one cycle in 24 (chip-enable duty 4.2%),
+the SNR memory in one in three (32.1%), the user table in 2.1% and the queue
+and result buffer in 1.0% of the cycles. Apart from the channel-word gate and
+the two transmit bus stages, no register is clock-gated, although many
+register groups load a few times per candidate or per batch.
+
+16.2 Change
+-----------
+
+The clocks are gated by use in one RTL patch (the clock gating patch in eco/),
+applied to a copy after the release 1.1 patch. The released RTL, the testbench
+and the release 1.1 patches stay as they are.
+
+Each SRAM wrapper clocks its macro through a clock gate (the clock_gate
+wrapper) enabled by the macro's chip enable of that cycle, with scan_en on its
+test enable, as the block's other gates. The macro ignores an edge without chip
+enable, so the function at every port is unchanged and no bench change is
+needed. A gate held open, or enabled more widely than the chip enable, would
+also change nothing at the ports and would cost about 2.8 mW per macro, so the
+project's own SRAM gating check reads the sign-off's per-instance power of
+the final netlist and holds each macro to its gated figure: the fixed 1.5 mW,
+its leakage and pin power, and its clock-pin energy at the core clock times its
+chip-enable duty, with a margin of 10% of that gated part plus one point of
+duty. The check fails on the released reduced ECO block.
+
+Register groups of 16 or more flip-flops whose load enable is low in most cycles
+run on a clock gate in place of their hold multiplexer. The groups were ranked
+by the saving that the per-instance power and the activity of the workload
+give (flip-flop clock-pin power times one less the duty, less the gate); the
+ones gated are given in the following table, with the duty of their enable.
+
+========================================  ========  ======  ====================
+Group                                     Flops     Duty    Gate
+========================================  ========  ======  ====================
+Solver registers written in phase 1       353       0.100   u_cg_phase1
+Sequencer context, slot 0 and slot 1      2 x 180   0.003   g_ctx[c].u_cg_ctx
+Active thresholds                         168       0.000   u_cg_active
+Vector registers 0 to 3                   4 x 128   0.080   g_vreg[v].u_cg_vreg
+Airtime products                          100       0.010   u_cg_product
+Solver registers written in phase 0       117       0.100   u_cg_phase0
+Solver registers written in phase 6       114       0.100   u_cg_phase6
+Solver registers written in phase 2       93        0.100   u_cg_phase2
+Solver registers written in phase 9       90        0.100   u_cg_phase9
+Channel staging register                  130       0.319   u_cg_stage
+========================================  ========  ======  ====================
+
+Three rules hold for every register gate. The best score and the best-group
+word keep their multiplexers, because they load on the tracker's compare
+result, and a gate enable on that one-cycle loop would end earlier than a
+flip-flop's data pin by the gate's delay, its subtree and the latch setup. The
+enable includes the domain's synchronized reset (load or not reset), so the
+gate is open during reset and a gated register still takes its synchronous
+reset; a register without reset loads its data input during reset, which no
+output reads before the register is loaded again. No port register is gated.
+
+16.3 Implementation
+-------------------
+
+The patched RTL is synthesized at 943.3 ps with the release's script and cell
+set, with the instantiated gates kept. The floorplan is the released reduced
+block's (east edge at 236.41 um, the same macro field and every pin at its
+coordinates and layer), built from synthesis by the same scripts with the
+reduced east edge. The flip-flops are swapped and stitched into eight new
+chains, with the eight synchronizer stages out of scan.
+
+Before the clock trees are built, each SRAM gate's clock pin, not the macro's,
+is taken off clk_core, and the gate is moved beside its channel buffer at the
+channel mouth. After the trees, each channel's dedicated buffer drives the two
+gates of its macro pair. The synthesized gate (ICGx1) delays the macro clock by
+about 70 ps at the fast corner on the macro's 25 fF clock pin, which would turn
+the lead negative, so the tree step sizes each SRAM gate to ICGx4DC (about
+18 ps). The lead is measured at the macro's clock pin, gate delay included, and
+counted from the mean arrival of the registers that launch into the channel.
+The register gates are placed with their registers and balanced with the rest
+of the tree by the tree builder.
+
+The gate's enable is the macro's chip enable, captured by the gate's clock,
+which arrives the lead plus the gate's delay before the launching registers.
+Its setup slack is therefore the chip-enable path's slack at the macro less
+the gate's delay and the difference of the two setup times. In the released
+reduced ECO block the worst chip-enable slack at SS is 142 ps (result buffer,
+from the sch_res_ready input) and every other macro's is 202 ps or more, while
+the gate's setup time at SS is about 70 ps, so the gate enables are expected to
+keep more than 50 ps of slack.
+
+The frozen table compares the routed layout with the released reduced block's
+routed database and keeps ports, pins, pin order and outline with no exception.
+Equivalence compares the final netlist with the block's own synthesized
+netlist, scan inserted at the layout stage, and with the patched RTL; the clock
+gates are proved as enables.
+
+16.4 Power estimate
+-------------------
+
+The gated SRAM clock energy is 2.85 mW per macro times its chip-enable duty:
+16 x 0.042 x 2.85 = 1.9 mW for the channel banks, 0.9 mW for the SNR memory and
+0.1 mW for the other three, 2.9 mW in all against 57.0 mW. The SRAMs then take
+30.0 + 2.9 + 2.6 = 35.5 mW. The register gates remove about 2 mW of flip-flop
+clock power and some of the leaf clock buffers' switching, so the logic takes
+about 22 mW. The estimate is 56 to 61 mW, and the target is at most 65 mW on
+the same workload and window as the released blocks, a cut of 43%. It rests on
+the SRAMs' typical-only view and is an estimate, as is every SRAM power figure
+of the project.
+
+16.5 Targets
+------------
+
+The targets of the low-power block are given in the following table. The
+README gives the measured value of each and the build it comes from.
+
+=================================  ===================================================
+Item                               Target
+=================================  ===================================================
+Power on the workload              at most 65 mW at TT (estimate, section 16.4)
+Setup, functional mode             SS, 943.3 ps with 28.3 ps uncertainty and 5% OCV,
+                                   worst slack at least 0, TNS 0
+Setup, shift mode                  SS, as released (100 MHz)
+Hold, both modes                   FF, 8 ps uncertainty, worst slack at least 0
+Port budgets, port register skew   as the limits give; every clock's port registers
+                                   within the bound of section 9.2
+SLVT share                         at most 25% of cells
+Cells and utilization              counted; about 53 to 54% of 38,809 um2
+IR drop                            at most 3% with 1.5 mW per SRAM
+DRC, LVS                           as released
+Pins, pin order, outline           equal to the released reduced block's (frozen
+                                   comparison)
+Abstract                           equal to the released reduced block's but for its
+                                   first line
+Logic                              equivalent to its own synthesized netlist and to
+                                   the patched RTL
+SRAM gating                        each macro within its gated figure (section 16.2)
+Bench goals                        batch at most 10,600 cycles, latency at most 256
+                                   cycles
+=================================  ===================================================
+
+If the power goal or setup at SS misses, each may take three different,
+well-founded attempts. After that the best figure and what limits it stay in
+tb/pending and the README, the release goes on with the best routed database,
+and the README and the integration notes say that the block is not signed off.
+A miss of the frozen slot, of equivalence or of a released configuration is
+never left open.

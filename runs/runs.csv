@@ -14,3 +14,5 @@ eco_1_1,eco,47768,7066.1,51.0,23.9,0.0,9.4,0,0,ECO of the routed base 1.0 from a
 eco_1_1_reduced,eco,48117,7070.7,53.1,23.5,0.0,3.9,0,0,ECO of the routed reduced 1.0 from a clean checkout of 69684df; 3 cells added; 8 nets rerouted; sign-off figures; SIGNOFF PASS
 fast_grade_f1,route,48170,7093.8,51.0,32.6,0.0,4.7,0,0,1.12 GHz grade (892.8 ps) from a clean checkout of d7d9749; first layout run; sign-off figures; SIGNOFF PASS
 fast_reduced_fr1,route,48960,7146.4,53.3,21.1,0.0,4.8,0,0,1.12 GHz grade in the reduced outline from the grade's routed netlist; clean checkout of 2c54bdf; first layout run; sign-off figures; SIGNOFF PASS
+lp_reduced_lp1,route,47359,7212.7,53.1,13.9,0.0,7.5,1,0,low-power block with SRAM clocks gated by chip enable (SRAM gates sized to ICGx4DC); layout figures; sign-off power 59.6 mW
+lp_reduced_lp2,route,46013,6917.1,52.7,27.2,0.0,3.2,1,0,low-power block with SRAM and 14 register gates; sign-off figures in the working build; power 56.8 mW; 30 checks pass before recording
