@@ -1,0 +1,431 @@
+.. ============================================================
+.. release_notes.rst   Opah-GRP releases, verdicts and figures
+.. ============================================================
+
+=========================
+Opah-GRP release notes
+=========================
+
+Opah-GRP is the MU-MIMO group-rate predictor of a Wi-Fi 7 access-point SoC,
+a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
+outline. Each release adds blocks and keeps those of the earlier releases as
+released, and ``make`` rebuilds them exactly. The newest release comes first.
+
+1. Release 1.3
+==============
+
+Release 1.3 is commit 30965f3, on which the release run ran and which holds
+the reduced grade's recorded figures (recorded at 2c54bdf; the later commits
+change documents only). It adds opah_grp_fast_reduced, the 1.12 GHz grade of
+release 1.2 laid out in the reduced outline, so that an SoC with the reduced
+slot can take the faster clock (the specification, section 15). It is the
+grade's routed netlist, frozen (the release 1.1 function, clk_core at
+892.8 ps, the grade's constraints, design description and limits), laid out
+again with the released reduced block's east edge by the reduced flow: taps,
+fill and buffers taken out, nothing synthesized, swapped or stitched, repairs
+that only size cells and add buffers, new clock trees. Its outline and all
+925 pins equal the released reduced block's (the sign-off's frozen
+comparison against that block's routed database, with no exception), its
+abstract equals ``views/opah_grp_reduced.lef`` but for the first line, its
+logic and scan are equivalent to the grade's hand-off netlist, and its
+chains equal the grade's flop by flop. The first layout met every target, so
+no setup attempt, clock-tree setting or timing ECO stage was needed.
+
+.. figure:: images/layout_fast_reduced_small.png
+   :width: 346
+
+   opah_grp_fast_reduced, 236.41 x 164.16 um
+
+Every figure of this section comes from one clean checkout, a fresh clone
+with an empty build folder and an empty HOME (the record Release 1.3). At
+commit 2c54bdf, ``make signoff SIGNOFF_CONFIGS=opah_grp_fast_reduced
+SIGNOFF_FLAGS=--record`` built the base, reduced and grade blocks and the
+reduced grade from synthesis, the reduced grade's views, its whole sign-off
+and its own checks; the remaining released layouts and views were then made
+in the same build by their make targets. At commit 30965f3, which adds the
+recorded figures, ``make release`` ran the release bars on all six
+configurations, one at a time, and ``scripts/own_checks.sh`` ran the own
+checks of the five released configurations on their final netlists. The
+verdicts are given in the following table.
+
+==========================  ======================================  ======================================
+Configuration               Whole sign-off (recording)              make release (30965f3)
+==========================  ======================================  ======================================
+opah_grp                    recorded in release 1.2                 SIGNOFF PASS, 30 passed
+opah_grp_reduced            recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_eco                recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast               recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       SIGNOFF PASS, 30 passed (2c54bdf)       SIGNOFF PASS, 31 passed
+==========================  ======================================  ======================================
+
+The five released configurations repeated their recorded figures of release
+1.2 (the release runs' record check, 18 of 18 items each). The project's own
+checks passed on all six final netlists (56 checks, each failing case failing
+as it must). tb/pending, the one list of open items, has no row: the reduced
+grade is signed off, and nothing is pending.
+
+The targets of the reduced grade (the specification, section 15) are
+compared with its measured results in the following table, from its whole
+sign-off in the clean checkout (run FR1, the record The 1.12 GHz grade in the
+reduced outline, run FR1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Target
+     - Specification (section 15)
+     - Reduced grade (opah_grp_fast_reduced)
+   * - Setup, func
+     - SS, 892.8 ps, 26.8 ps uncertainty, 5% OCV; TNS 0
+     - +21.1 ps; TNS 0 (worst path in the solver's cross-product stage; the
+       grade +32.6 ps)
+   * - Setup, shift
+     - SS, 10 ns as released
+     - +585.9 ps
+   * - Hold, both modes
+     - FF, 8 ps uncertainty
+     - +8.3 ps in func (transmit bus input; core +9.3 ps), +4.8 ps in shift
+       (rst_reg_n into its synchronizer's first stage)
+   * - Port budgets, port register skew
+     - shares of each port's clock; skew within the specification's bound
+     - held; port registers within 7.6 ps of their clock's mean arrival
+       (clk_core at FF), clk_tx 6.0 ps, clk_reg 0.9 ps, against the
+       specification's 30 ps and the limits' 5% of the period (44.6 ps on
+       clk_core)
+   * - SLVT share
+     - at most 25% of cells
+     - 12.9% of the final netlist (15.3% at placement)
+   * - Cells, utilization
+     - counted; about 53% of 38,809 um2
+     - 48,960 placed (reference netlist 48,170); 7,146.4 um2, 53.3% of
+       38,809.4 um2
+   * - IR drop
+     - 3% with 1.5 mW per SRAM, at the block's power
+     - 1.05% (7.36 mV) at 118.8 mW
+   * - DRC, LVS
+     - as released
+     - 0 violations, 0 router violations; LVS by traced metal (SRAMs as LEF
+       pins)
+   * - Pins, pin order, outline
+     - equal to the released reduced block (frozen)
+     - equal (frozen 4 of 4 against the routed released reduced block);
+       north, south and west pins at the base coordinates, 142 east pins on
+       the new edge in the grade's order and layers
+   * - Abstract
+     - equal to the released reduced block's but for its first line
+     - equal (``make fast_reduced_abstract``); views rebuilt equal to the
+       committed ones (rebuilt 3 of 3)
+   * - Equivalence, chains
+     - equal to the grade's netlist, scan included; chains equal to the
+       grade's
+     - equivalent: 7,461 registers and 397 outputs (equiv 6 of 6, scan
+       compared); chains equal after placement and routing, 7,453 flops in
+       8 chains
+   * - Bench goals at the grade's clock
+     - batch at most 10,600 cycles, latency at most 256
+     - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
+       survivors as release 1.1
+
+2. Release 1.2
+==============
+
+Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
+adds the grade opah_grp_fast: clk_core at 892.8 ps (1.12 GHz) with 26.8 ps
+setup uncertainty, every reset and crossing bound at 892.8 ps in both modes,
+and clk_tx, clk_reg, scan shift, the port budget shares and every other limit
+as in the base block (the specification, section 14). A 64-candidate batch of
+four-user groups takes 10,321 core cycles, 9.22 us at the grade's clock
+against 9.74 us at 1.06 GHz. The grade is the 1.0 RTL with the release 1.1
+patch, synthesized at its own period and laid out anew on the base floorplan,
+with the base block's outline, pins, pin order and abstract; the sign-off's
+frozen comparison against the routed base block shows the pins equal. It
+exists in the base outline only: an SoC with the reduced slot needs the grade
+in the reduced outline, which this release does not contain.
+
+.. figure:: images/layout_fast_small.png
+   :width: 360
+
+   opah_grp_fast, 246.24 x 164.16 um
+
+Every figure of this section comes from one clean checkout, a fresh clone
+with an empty build folder and an empty HOME. ``make signoff
+SIGNOFF_FLAGS=--record`` built and signed off the four released blocks at
+commit e1f6c27; the checkout was then brought to commit d7d9749, where
+``make signoff SIGNOFF_CONFIGS=opah_grp_fast SIGNOFF_FLAGS=--record`` built
+and signed off the grade without rebuilding a released block, and to commit
+5c90f8c, where ``signoff run --release`` ran on all five configurations on
+the same build (the record Release 1.2). Two scripts that the released
+blocks use changed in between, each with a setting whose default keeps the
+released behaviour; with them the base block rebuilds byte-equal (the record
+of run F1, section 6). The verdicts are given in the following table.
+
+======================  ====================================  ======================================
+Configuration           make signoff --record                 signoff run --release (5c90f8c)
+======================  ====================================  ======================================
+opah_grp                SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+opah_grp_reduced        SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+opah_grp_eco            SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+opah_grp_fast           SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+======================  ====================================  ======================================
+
+The recorded figures of the four released configurations came out equal to
+those of release 1.1, so their rows in runs/signoff.csv are unchanged. The
+project's own checks passed on all five final netlists (47 checks, each
+failing case failing as it must). tb/pending, the one list of open items,
+has no row: the grade is signed off, and nothing is pending.
+
+The targets of the grade are compared with its measured results in the
+following table, from its whole sign-off in the clean checkout (run F1,
+the record The 1.12 GHz grade, run F1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Target
+     - Specification (section 14)
+     - Grade (opah_grp_fast)
+   * - Setup, func
+     - SS, 892.8 ps, 26.8 ps uncertainty, 5% OCV; TNS 0
+     - +32.6 ps; TNS 0 (worst path in the Gram engine's product stage)
+   * - Setup, shift
+     - SS, 10 ns as released
+     - +579.3 ps
+   * - Hold, both modes
+     - FF, 8 ps uncertainty
+     - +4.7 ps in func and shift (transmit bus input; core +9.0 ps)
+   * - Port budgets, port register skew
+     - shares of each port's clock; skew within the limit
+     - held; port registers within 6.1 ps of the mean arrival
+   * - SLVT share
+     - at most 25% of cells
+     - 14.7% of the final netlist (17.7% at synthesis)
+   * - Cells, utilization
+     - counted, base outline
+     - 43,313 synthesized, 48,170 placed; 7,093.8 um2, 51.0% of 40,423 um2
+   * - IR drop
+     - 3% with 1.5 mW per SRAM, at the grade's power
+     - 1.05% (7.36 mV) at 118.7 mW (base 114.2 mW, +4.0%)
+   * - DRC, LVS
+     - as released
+     - 0 violations, 0 router violations; LVS by traced metal (SRAMs as LEF pins)
+   * - Pins, pin order, outline
+     - equal to the base block (frozen)
+     - equal (frozen 4 of 4 against the routed base block)
+   * - Abstract
+     - equal to the base block's but for its first line
+     - equal; views rebuilt equal to the committed ones (rebuilt 3 of 3)
+   * - Bench goals at the grade's clock
+     - batch at most 10,600 cycles, latency at most 256
+     - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same survivors as release 1.1
+   * - Equivalence
+     - placed and final netlists equal to the patched RTL
+     - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 8a8749a, which holds the figures recorded by the
+clean-checkout sign-off of commit 69684df; the two commits build the same
+blocks. In the two ECO blocks, opah_grp_eco and opah_grp_reduced_eco, the
+core acts on a register request only while a clk_core copy of the rst_reg_n
+pin is high (the specification, section 2.2, revision 1.1, and section 13),
+so no start state can make it perform an access that no master made. The
+change is two flip-flops and one gate, added by name to each routed 1.0
+database, with no cell moved or removed and no buffer added. The verdicts
+of the four configurations are given in the following table (the record
+Functional ECO and sign-off of release 1.1).
+
+======================  ====================================  ======================================
+Configuration           make signoff (69684df)                signoff run --release (8a8749a)
+======================  ====================================  ======================================
+opah_grp                SIGNOFF PASS, 29 passed               SIGNOFF PASS, 30 passed
+opah_grp_reduced        SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+opah_grp_eco            SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco    SIGNOFF PASS, 30 passed               SIGNOFF PASS, 31 passed
+======================  ====================================  ======================================
+
+The targets of the ECO are compared with the results of both ECO blocks in
+the following table, from the same run. Every release limit of the 1.0
+targets below holds for the ECO blocks too, with the figures given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 24 24
+
+   * - Target
+     - Specification
+     - Base ECO block
+     - Reduced ECO block
+   * - New logic
+     - two flip-flops and one gate; repair buffers counted
+     - 2 flip-flops, 1 OR gate; 0 buffers
+     - the same
+   * - Start cells
+     - none removed; only neighbours moved
+     - 0 removed, 0 moved, 0 resized (frozen 7 of 7)
+     - the same
+   * - Rerouted nets
+     - counted, on or next to the changed nets
+     - 8: 3 new, 3 changed, 2 touching a changed net
+     - 8: the same split
+   * - Scan chains
+     - equal to 1.0
+     - 8 chains, 7,453 flip-flops, 0 out of order
+     - the same
+   * - Setup, func SS / shift SS
+     - 943.3 ps and 10 ns, TNS 0
+     - +23.9 / +582.2 ps
+     - +23.5 / +593.6 ps
+   * - Hold at FF, func and shift
+     - 8 ps uncertainty
+     - +9.4 ps
+     - +3.9 ps
+   * - Power-up cases
+     - fail on 1.0, pass on 1.1
+     - fail on the 1.0 RTL and netlist, pass on the patched RTL and the ECO netlist
+     - the same on the reduced netlists
+   * - IR drop, DRC, LVS
+     - as 1.0
+     - 1.01% (7.09 mV) at 114.2 mW; DRC 0; LVS 0 shorts, 0 opens
+     - 1.01% (7.09 mV) at 114.0 mW; DRC 0; LVS 0 shorts, 0 opens
+   * - Hand-off views
+     - rebuilt; abstract as 1.0; model changes explained
+     - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
+     - the same
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit 0bbec88, which holds the figures recorded by the
+clean-checkout sign-off of commit 5c03222; the two commits build the same
+blocks. Both blocks are signed off. Their verdicts are given in the following
+table (the record Clean-checkout sign-off and release 1.0).
+
+==================  ==================================  ==================================
+Configuration       make signoff (5c03222)              signoff run --release (0bbec88)
+==================  ==================================  ==================================
+opah_grp            SIGNOFF PASS, 29 passed             SIGNOFF PASS, 30 passed
+opah_grp_reduced    SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31 passed
+==================  ==================================  ==================================
+
+Checks without anything to judge are the frozen table of the base, the
+antenna rules (the kit has none), the levels (no hardened sub-block) and
+the faults (none listed); the record check had no row to compare with in
+the run that recorded the figures. The project's own checks passed on both
+final netlists. The main figures are setup +23.9 and +23.5 ps at SS, hold
++9.4 and +3.9 ps at FF, IR drop 1.01%, DRC 0, and utilization 51.0% and
+53.1% of 40,423 and 38,809 um2 (base and reduced). No item is pending.
+
+.. figure:: images/layout_reduced_small.png
+   :width: 346
+
+   opah_grp_reduced, 236.41 x 164.16 um
+
+The targets of the specification are compared with the measured results of
+both blocks in the following table. Every figure comes from the whole
+sign-off of the clean checkout of commit 5c03222 (the record Clean-checkout
+sign-off and release 1.0), which the run column calls "release".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 22 22 12
+
+   * - Target
+     - Specification
+     - Base block
+     - Reduced block
+     - Run
+   * - Core clock, setup
+     - 943.3 ps (1.06 GHz) at SS, 0.63 V, 100 C, 3% uncertainty, 5% OCV
+     - +23.9 ps in func, +582.3 ps in shift; TNS 0
+     - +23.5 ps in func, +593.6 ps in shift; TNS 0
+     - release
+   * - Hold
+     - 8 ps uncertainty, slow and fast corners
+     - +9.4 ps at FF in func and shift
+     - +3.9 ps at FF in func and shift
+     - release
+   * - Transmit bus and register port
+     - 1000 ps and 5000 ps, asynchronous
+     - inside the slack above; crossings bounded to 943.3 ps
+     - as the base
+     - release
+   * - Resets
+     - sampled at clock edges, outputs change only after their own clock's edges (DR-19)
+     - bench, four-state and scan simulations pass; crossings take the pins as synchronisers
+     - same checks on its final netlist pass
+     - release
+   * - Port budgets
+     - scheduler 45%, channel 50%, register 40%, bus 55%
+     - held; port registers within 11.0 ps of the mean arrival
+     - held; within 9.5 ps
+     - release
+   * - Batch of 64 four-user candidates
+     - 10,600 cycles (10 us)
+     - 10,321 cycles
+     - same RTL
+     - bench test=workload, release
+   * - Four-user latency, idle
+     - 256 cycles
+     - 240 cycles
+     - same RTL
+     - bench test=latency, release
+   * - SLVT share
+     - at most 25% of cells
+     - 11.2% of the final netlist
+     - 13.1%
+     - make checks, make reduced_checks, release
+   * - Outline
+     - base 40,423 um2 at most (246.24 x 164.16 um); reduced east edge in by 4%
+     - 246.24 x 164.16 um, 40,423 um2
+     - 236.41 x 164.16 um, 38,809 um2; three edges unchanged
+     - release
+   * - Utilization
+     - 50% at RTL freeze; about 52 to 55% reduced
+     - 51.0% (sign-off and project script)
+     - 53.1% (sign-off and project script)
+     - release
+   * - Pins
+     - by interface and edge, none on the eastern tenth of north and south
+     - pass
+     - frozen pins and pin order unchanged but the 142 chw_* pins, which keep their order and layers on the new edge
+     - release
+   * - Signal layers
+     - M1 to M7
+     - pass, no wire on M8 or M9
+     - pass
+     - release
+   * - Static IR drop
+     - 3% per rail, 1.5 mW per SRAM
+     - 1.01% (7.09 mV) VDD, 0.98% VSS at 114.2 mW
+     - 1.01% VDD, 0.98% VSS at 114.0 mW
+     - release
+   * - DRC and LVS
+     - kit deck, no class of error beyond a stock block's
+     - 0 violations, 0 router violations; LVS by traced metal (SRAMs as LEF pins)
+     - the same
+     - release
+   * - Size
+     - about 50,000 cells and 20 SRAM macros, GRAM_LANES 8
+     - 42,496 synthesized, 47,765 placed, 20 macros
+     - 48,114 placed
+     - release
+   * - Bench quality
+     - mutants 85% of 30 and 70% of 20; coverage 90%
+     - 29 of 30 and 19 of 20; lines and branches 100%
+     - same RTL
+     - release
+   * - Equivalence
+     - final netlist equal to synthesis and RTL
+     - equivalent (equiv 6 of 6, rtl 7 of 7)
+     - equivalent; frozen logic 0 changes against the routed base
+     - release
+   * - Hand-off views
+     - GDS, netlist, abstract, SS and FF timing models, SPEF, SDC
+     - built; abstract and models equal the committed ones (rebuilt 3 of 3)
+     - the same
+     - release
