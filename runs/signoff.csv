@@ -63,6 +63,22 @@ opah_grp_fast_reduced,setup_slack_ns,0.021114
 opah_grp_fast_reduced,synth_cells,48170
 opah_grp_fast_reduced,timed_endpoints,40954
 opah_grp_fast_reduced,wire_length_um,441006
+opah_grp_lp_reduced,bench_batch_cycles,10321
+opah_grp_lp_reduced,bench_latency_cycles,240
+opah_grp_lp_reduced,cell_area_um2,6917.07
+opah_grp_lp_reduced,core_area_um2,38809.4
+opah_grp_lp_reduced,die_area_um2,38809.4
+opah_grp_lp_reduced,excepted_endpoints,335
+opah_grp_lp_reduced,exceptions,12
+opah_grp_lp_reduced,hold_slack_ns,0.003213
+opah_grp_lp_reduced,max_delays_ns,0.9433
+opah_grp_lp_reduced,multicycles,3
+opah_grp_lp_reduced,period_ns,0.9433
+opah_grp_lp_reduced,power_mw,56.8427
+opah_grp_lp_reduced,setup_slack_ns,0.027158
+opah_grp_lp_reduced,synth_cells,39866
+opah_grp_lp_reduced,timed_endpoints,41056
+opah_grp_lp_reduced,wire_length_um,434604
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
