@@ -265,7 +265,7 @@ section 14) are listed in the following table in the same form.
      - Once the outline change is approved, an SoC with the reduced slot cannot place the base-outline grade, whose east edge and 142 ``chw_*`` pins lie 9.83 um inside the grown neighbour.
      - serious
      - The grade is built in the base outline first, and the README and the integration notes say so; the grade in the reduced outline, by the reduced flow from the grade's routed base, is not part of release 1.2.
-     - The README's release 1.2 section and the integration notes (section on speed grades).
+     - The release notes' section on release 1.2 and the integration notes (section on speed grades).
    * - DR-36
      - The plan said only the timing models differ between grades, but the grade's netlist, parasitics and scan chain order differ too, so an SoC that keeps the 1.1 patterns fails every scan pattern of the block on the tester.
      - minor
@@ -297,7 +297,7 @@ form.
      - After three attempts the reduced grade misses setup by a few ps, so its row stays in tb/pending and the verdict is SIGNOFF OPEN, which the release bars refuse, and section 14 did not say how release 1.3 then goes on.
      - minor
      - As for the grade: the release goes on from the best routed database, and the README and integration notes say that the reduced grade is not signed off (specification section 15).
-     - The release 1.3 run of all six configurations and the README. The first layout met setup (+21.1 ps at sign-off), so no attempt was needed and tb/pending has no row.
+     - The release 1.3 run of all six configurations and the release notes' section on release 1.3. The first layout met setup (+21.1 ps at sign-off), so no attempt was needed and tb/pending has no row.
    * - DR-39
      - Section 14 named the setup levers of section 13.3, the first of which is synthesis at the new period, which the frozen netlist forbids, so a resynthesis attempt would fail the logic comparison and could not count as an attempt.
      - minor

@@ -921,8 +921,8 @@ violations after routing would be mended by threshold swaps and sizing in
 place on the routed database, as a stage of the flow; the grade's first
 layout left none, so the flow has no such stage.
 
-The targets of the grade are given in the following table. The README gives
-the measured value of each and the build it comes from.
+The targets of the grade are given in the following table. The release
+notes give the measured value of each and the build it comes from.
 
 =================================  ===================================================
 Item                               Target
@@ -999,8 +999,8 @@ reduced outline, the fix belongs in the clk_tx tree (both branches balanced,
 as a setting whose default keeps the released layouts), not in hold buffers
 on the 288 bus inputs.
 
-The targets of the reduced grade are given in the following table. The README
-gives the measured value of each and the build it comes from.
+The targets of the reduced grade are given in the following table. The
+release notes give the measured value of each and the build it comes from.
 
 =================================  ===================================================
 Item                               Target
