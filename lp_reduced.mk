@@ -246,13 +246,18 @@ lp_reduced_powerup_netlist: $(ECO_DESIGN) $(LP_FINAL_DEF) $(SIM_DIR)/cells.v
 # --------------------------------------------------------------
 # SRAM gating from the sign-off's per-instance power
 # --------------------------------------------------------------
-# The block's own sign-off, and the power group of the released
-# reduced ECO block's, whose macros are clocked on every cycle and
-# must fail.
-LP_POWER_DIR      = $(LP_DIR)/signoff
+# The power group of the block's own sign-off, and that of the
+# released reduced ECO block, whose macros are clocked on every
+# cycle and must fail. Each runs in a folder of its own, so that the
+# check does not depend on which whole run (make signoff or make
+# release) wrote the block's sign-off folder.
+LP_POWER_DIR      = $(LP_DIR)/signoff_power
 RED_ECO_POWER_DIR = $(RED_ECO_DIR)/signoff_power
 
-lp_reduced_sram_gating:
+$(LP_POWER_DIR)/power/instances.tsv: $(LP_FINAL_GDS) $(LP_DESIGN)
+	$(SIGN_TOOL) run $(LP_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only power --out $(LP_POWER_DIR)
+
+lp_reduced_sram_gating: $(LP_POWER_DIR)/power/instances.tsv
 	python3 scripts/sram_gating_check.py $(LP_POWER_DIR)
 
 $(RED_ECO_POWER_DIR)/power/instances.tsv: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_DESIGN)

@@ -334,7 +334,7 @@ form.
      - An SRAM clock gate held open (a stuck enable, or an enable wider than the macro's chip enable) changes nothing at any port, since the macro ignores an edge without chip enable, so every bench run passes. It costs about 2.85 x (1 - duty) = 2.8 mW for the user table, which leaves the estimate under the 65 mW target, so the gating would be unverified. A survivor whose only effect is on an idle RAM's pins is set aside by the sign-off's mutants and does not block the release.
      - serious
      - An own check reads the sign-off's per-instance power of the final netlist and holds each SRAM to its gated figure (1.5 mW fixed, its leakage and pins, and 2.85 mW times its chip-enable duty, with a margin of 10% of the gated part plus one point of duty). It fails on the released reduced ECO block. A survivor that is not set aside gets a better test in a bench patch that only adds cases or checks.
-     - make lp_reduced_sram_gating (scripts/sram_gating_check.py on the block's sign-off) and its failing case make lp_reduced_sram_gating_bad on the released reduced ECO block's sign-off (20 of 20 macros over their bound); the mutants of configuration opah_grp_lp_reduced (in CI by make lp_reduced_bench_ci). Figures in the record The low-power block for the reduced slot.
+     - make lp_reduced_sram_gating (scripts/sram_gating_check.py on the power group of the block's sign-off) and its failing case make lp_reduced_sram_gating_bad on the released reduced ECO block's sign-off (20 of 20 macros over their bound); the mutants of configuration opah_grp_lp_reduced (in CI by make lp_reduced_bench_ci). Figures in the record The low-power block for the reduced slot.
    * - DR-43
      - The first plan of the change named the tracker's best-group registers as gating candidates. The best-group word loads on the same compare result as the best score, and with a gate that result ends at the gate's enable pin, clocked earlier than the flip-flops by the gate's delay and subtree, plus the latch setup, which is longer than the one-cycle loop that cannot be pipelined.
      - minor
