@@ -11,7 +11,138 @@ a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
 outline. Each release adds blocks and keeps those of the earlier releases as
 released, and ``make`` rebuilds them exactly. The newest release comes first.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit ee8eb62, on which the release run ran. Commit 3667b08
+gives the low-power block's SRAM gating check a sign-off power run of its own,
+and the later commits change documents only. It adds opah_grp_lp_reduced, a
+low-power block for the reduced slot (the specification, section 16): the
+function of release 1.1 at 1.06 GHz with every clock, mode, limit, pin and the
+outline of opah_grp_reduced_eco, whose SRAM and register clocks are gated by
+use. Its RTL is the 1.0 RTL with the release 1.1 patch and the clock gating
+patch in eco/, synthesized at 943.3 ps with the release's script and cell set
+and laid out anew on the released reduced block's floorplan, with new chains,
+clock trees and timing models. Each of the 20 SRAMs has a clock gate beside
+its macro, enabled by the macro's chip enable of the cycle, and 14 register
+groups have a clock gate in place of their hold multiplexer. Its outline and
+all 925 pins equal the released reduced block's (the sign-off's frozen
+comparison against that block's routed database, with no exception), and its
+abstract equals ``views/opah_grp_reduced.lef`` but for the first line. On the
+workload it draws 56.8 mW at TT against the released reduced ECO block's 114.0
+mW, an estimate since the SRAM figures rest on the macros' typical view. The
+second layout (run LP2) met every target, so no further power or setup attempt
+was needed (the record The low-power block for the reduced slot).
+
+.. figure:: images/layout_lp_reduced_small.png
+   :width: 346
+
+   opah_grp_lp_reduced, 236.41 x 164.16 um
+
+The block's figures were recorded by ``make signoff
+SIGNOFF_CONFIGS=opah_grp_lp_reduced SIGNOFF_FLAGS=--record`` in a clean
+checkout at commit 532c814 (SIGNOFF PASS, 30 passed, record not applicable to
+the recording run; its own checks passed). Release 1.4 was then built in
+another clean checkout, a fresh clone at commit ee8eb62 with an empty build
+folder and an empty HOME: the seven blocks from synthesis with their views by
+their make targets, ``make release`` for each configuration, one at a time,
+and ``scripts/own_checks.sh`` with each configuration's own checks (the record
+Release 1.4). The verdicts are given in the following table.
+
+==========================  ======================================  ======================================
+Configuration               Whole sign-off (recording)              make release (ee8eb62)
+==========================  ======================================  ======================================
+opah_grp                    recorded in release 1.2                 SIGNOFF PASS, 30 passed
+opah_grp_reduced            recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_eco                recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast               recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       recorded in release 1.3 (2c54bdf)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced         SIGNOFF PASS, 30 passed (532c814)       SIGNOFF PASS, 31 passed
+==========================  ======================================  ======================================
+
+The six released configurations repeated their recorded figures of releases
+1.2 and 1.3, and the low-power block those recorded at 532c814 (the release
+runs' record check, 18 of 18 items each), although the second checkout's
+build was made on another machine, from synthesis. The low-power block's
+release run gave the recorded figures to the last digit: 56.84 mW, setup
++27.2 ps at SS, hold +3.2 ps at FF. The project's own checks passed on all
+seven final netlists (67 checks, each failing case failing as it must). One
+failed at first: the low-power block's SRAM gating check read the folder of a
+whole ``make signoff`` run, which ``make release`` does not write, and failed
+on the missing folder. From commit 3667b08 it takes the power group from a
+sign-off run of its own, as its failing case did, and it then passed on the
+same build, with its failing case failing as it must. tb/pending, the one
+list of open items, has no row: the low-power block is signed off, and
+nothing is pending.
+
+The targets of the low-power block (the specification, section 16.5) are
+compared with its measured results in the following table, from its whole
+sign-off at 532c814, which the release run repeated (run LP2, the record The
+low-power block for the reduced slot).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Target
+     - Specification (section 16.5)
+     - Low-power block (opah_grp_lp_reduced)
+   * - Power on the workload, TT
+     - at most 65 mW (an estimate)
+     - 56.8 mW: macros 35.58, sequential 8.26, combinational 9.53, clock
+       3.47 (released reduced ECO block 114.0 mW, macros 89.65)
+   * - Setup, func
+     - SS, 943.3 ps, 28.3 ps uncertainty, 5% OCV; TNS 0
+     - +27.2 ps; TNS 0 (worst path in the Gram engine's product stage;
+       released reduced block +23.5 ps)
+   * - Setup, shift
+     - SS, 10 ns as released
+     - +688.3 ps
+   * - Hold, both modes
+     - FF, 8 ps uncertainty
+     - +3.2 ps in func and shift (transmit bus input, as the released
+       reduced block's +3.9 ps)
+   * - SRAM gating
+     - each macro within its gated figure (section 16.2)
+     - all 20 within it, margins 0.031 to 0.120 mW (``make
+       lp_reduced_sram_gating``); worst SRAM gate enable +54.4 ps at SS
+       (result buffer, from sch_res_ready), worst register gate enable
+       +174.0 ps
+   * - Port budgets, port register skew
+     - shares of each port's clock; skew within the specification's bound
+     - held; port registers within 5.7 ps of their clock's mean arrival
+   * - SLVT share
+     - at most 25% of cells
+     - 14.9% of the final netlist
+   * - Cells, utilization
+     - counted; about 53 to 54% of 38,809 um2
+     - 46,013 placed (39,886 synthesized); 6,917.1 um2, 52.7% of
+       38,809.4 um2
+   * - IR drop
+     - 3% with 1.5 mW per SRAM
+     - 0.74% (5.17 mV) at 56.8 mW
+   * - DRC, LVS
+     - as released
+     - 0 violations, 0 router violations; LVS by traced metal (SRAMs as LEF
+       pins)
+   * - Pins, pin order, outline
+     - equal to the released reduced block (frozen)
+     - equal (frozen 4 of 4 against the routed released reduced block)
+   * - Abstract
+     - equal to the released reduced block's but for its first line
+     - equal (``make lp_reduced_abstract``); views rebuilt equal to the
+       committed ones (rebuilt 3 of 3)
+   * - Equivalence
+     - with its own synthesized netlist and RTL
+     - equivalent (equiv 6 of 6, rtl 7 of 7; the equivalence tool on the
+       placed netlist against the patched RTL)
+   * - Bench goals
+     - batch at most 10,600 cycles, latency at most 256
+     - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
+       survivors as release 1.1 under new numbers
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 30965f3, on which the release run ran and which holds
@@ -128,7 +259,7 @@ reduced outline, run FR1).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
@@ -225,7 +356,7 @@ the record The 1.12 GHz grade, run F1).
      - placed and final netlists equal to the patched RTL
      - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 8a8749a, which holds the figures recorded by the
@@ -297,7 +428,7 @@ targets below holds for the ECO blocks too, with the figures given here.
      - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
      - the same
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 0bbec88, which holds the figures recorded by the
