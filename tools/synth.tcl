@@ -49,6 +49,13 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # The reset synchronizers' scan bypass stays two visible cells.
 set_dont_touch [get_cells -hierarchical *u_bypass*]
 
+# The REVISION bits' tie cells and their nets stay, so that no
+# constant reaches the read multiplexer (tapeout block only).
+set rev_ties [get_cells -hierarchical -quiet *u_rev_tie*]
+if {[llength $rev_ties]} {
+    set_dont_touch $rev_ties
+}
+
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 # --------------------------------------------------------------
