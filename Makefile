@@ -243,7 +243,7 @@ signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 # configuration and the project's own checks on each final netlist.
 # A miss of any fails unless tb/pending, the project's one list of
 # open items, lists it.
-# SIGNOFF_CONFIGS picks configurations by name (all seven unless set).
+# SIGNOFF_CONFIGS picks configurations by name (all eight unless set).
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
@@ -258,9 +258,9 @@ RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:re
 SIGNOFF_RUNS = $(DESIGN_TOP):$(BUILD)/signoff $(DESIGN_TOP)_reduced:$(RED_DIR)/signoff \
                $(DESIGN_TOP)_eco:$(ECO_DIR)/signoff $(DESIGN_TOP)_reduced_eco:$(RED_ECO_DIR)/signoff \
                $(DESIGN_TOP)_fast:$(FAST_DIR)/signoff $(DESIGN_TOP)_fast_reduced:$(FRED_DIR)/signoff \
-               $(DESIGN_TOP)_lp_reduced:$(LP_DIR)/signoff
+               $(DESIGN_TOP)_lp_reduced:$(LP_DIR)/signoff $(DESIGN_TOP)_lp_reduced_a0:$(A0_DIR)/signoff
 SIGNOFF_CONFIGS ?= $(DESIGN_TOP) $(DESIGN_TOP)_reduced $(DESIGN_TOP)_eco $(DESIGN_TOP)_reduced_eco $(DESIGN_TOP)_fast \
-                   $(DESIGN_TOP)_fast_reduced $(DESIGN_TOP)_lp_reduced
+                   $(DESIGN_TOP)_fast_reduced $(DESIGN_TOP)_lp_reduced $(DESIGN_TOP)_lp_reduced_a0
 SIGNOFF_PICKED = $(foreach entry,$(SIGNOFF_RUNS),$(if $(filter $(firstword $(subst :, ,$(entry))),$(SIGNOFF_CONFIGS)),$(entry)))
 # Own checks of each configuration
 CHECKS_$(DESIGN_TOP)             = $(OWN_CHECKS)
@@ -270,6 +270,7 @@ CHECKS_$(DESIGN_TOP)_reduced_eco = $(RED_ECO_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_fast        = $(FAST_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_fast_reduced = $(FRED_OWN_CHECKS)
 CHECKS_$(DESIGN_TOP)_lp_reduced  = $(LP_OWN_CHECKS)
+CHECKS_$(DESIGN_TOP)_lp_reduced_a0 = $(A0_OWN_CHECKS)
 
 # Layouts and views of the picked configurations
 LAYOUTS_$(DESIGN_TOP)             = $(FINAL_GDS) views
@@ -279,6 +280,7 @@ LAYOUTS_$(DESIGN_TOP)_reduced_eco = eco_reduced views:reduced_eco
 LAYOUTS_$(DESIGN_TOP)_fast        = fast views:fast
 LAYOUTS_$(DESIGN_TOP)_fast_reduced = fast_reduced views:fast_reduced
 LAYOUTS_$(DESIGN_TOP)_lp_reduced  = lp_reduced views:lp_reduced
+LAYOUTS_$(DESIGN_TOP)_lp_reduced_a0 = a0 views:lp_reduced_a0
 
 signoff:
 	@for config in $(SIGNOFF_CONFIGS); do \
@@ -295,7 +297,8 @@ signoff:
 	exit $$status
 
 # The release bars of the picked configurations on the blocks that
-# the whole sign-off judged
+# the whole sign-off judged. The tapeout block must also reproduce
+# its committed base-layer digest.
 release:
 	@for step in $(foreach config,$(SIGNOFF_CONFIGS),$(filter-out views%,$(LAYOUTS_$(config)))); do \
 	  $(MAKE) --no-print-directory $$step || exit 1; done
@@ -304,6 +307,7 @@ release:
 	  out=$${entry#*:}; \
 	  $(call CONFIG_CMD,$${entry%%:*},$(SIGNOFF_JOBS)) --release --out $${out%/signoff}/release || status=1; \
 	done; \
+	$(if $(filter $(DESIGN_TOP)_lp_reduced_a0,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory a0_digest || status=1;) \
 	exit $$status
 
 clean:
@@ -332,3 +336,6 @@ include fast_reduced.mk
 
 # The low-power block for the reduced slot
 include lp_reduced.mk
+
+# The tapeout block of the reduced slot
+include a0.mk

@@ -3,7 +3,8 @@
 # ==============================================================
 # The views are made from a finished layout and never start a
 # stage of the flow. VIEWS_BLOCK=reduced takes the layout in
-# $(BUILD)/reduced and names the views after it.
+# $(BUILD)/reduced and names the views after it; the tapeout block's
+# layout is in $(BUILD)/a0.
 
 .PHONY: views views_reduced views_bad
 
@@ -12,6 +13,10 @@ ifeq ($(VIEWS_BLOCK),base)
 VIEWS_LAYOUT = $(BUILD)
 VIEWS_NAME   = $(DESIGN_TOP)
 VIEWS_MAKE   = views
+else ifeq ($(VIEWS_BLOCK),lp_reduced_a0)
+VIEWS_LAYOUT = $(BUILD)/a0
+VIEWS_NAME   = $(DESIGN_TOP)_lp_reduced_a0
+VIEWS_MAKE   = views VIEWS_BLOCK=lp_reduced_a0
 else
 VIEWS_LAYOUT = $(BUILD)/$(VIEWS_BLOCK)
 VIEWS_NAME   = $(DESIGN_TOP)_$(VIEWS_BLOCK)
@@ -22,7 +27,7 @@ endif
 # the grade in either outline both modes' and its crossing file
 VIEWS_FUNC_SDC  = $(FUNC_SDC)
 VIEWS_SDC_FILES = $(SDC_FILES)
-ifneq ($(filter eco reduced_eco lp_reduced,$(VIEWS_BLOCK)),)
+ifneq ($(filter eco reduced_eco lp_reduced lp_reduced_a0,$(VIEWS_BLOCK)),)
 VIEWS_SHIFT_SDC = $(ECO_SHIFT_SDC)
 else ifneq ($(filter fast fast_reduced,$(VIEWS_BLOCK)),)
 VIEWS_FUNC_SDC  = $(FAST_FUNC_SDC)

@@ -27,6 +27,11 @@ if {$env(SCAN_STITCH)} {
     source flow/scan_chains.tcl
 }
 
+# Spare groups and the REVISION ties' partners (tapeout block)
+if {[info exists env(SPARE_STAGE)] && $env(SPARE_STAGE)} {
+    source flow/spares.tcl
+}
+
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------

@@ -47,6 +47,11 @@ source flow/stage_report.tcl
 set diodes [repair_antennas -ratio_margin 10]
 puts "route: $diodes antenna diodes"
 
+# Decap in the row gaps (tapeout block)
+if {[info exists env(DECAP_STAGE)] && $env(DECAP_STAGE)} {
+    source flow/decap.tcl
+}
+
 # --------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------

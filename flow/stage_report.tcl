@@ -34,6 +34,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 set cells 0
 set taps 0
 set fill 0
+set decap 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,6 +47,7 @@ foreach inst [$block getInsts] {
     switch -glob [$master getName] {
         TAPCELL* { incr taps }
         FILLER*  { incr fill; continue }
+        DECAP*   { incr decap; continue }
         default  { incr cells }
     }
     set cell_area [expr {$cell_area + $area}]
@@ -67,6 +69,9 @@ set summary [open $out/$stage.txt w]
 puts $summary [format "%-24s %12d"   cells            $cells]
 puts $summary [format "%-24s %12d"   taps             $taps]
 puts $summary [format "%-24s %12d"   fill             $fill]
+if {$decap} {
+    puts $summary [format "%-24s %12d"   decap            $decap]
+}
 puts $summary [format "%-24s %12.1f" cell_area_um2    $cell_area]
 puts $summary [format "%-24s %12.1f" macro_area_um2   $macro_area]
 puts $summary [format "%-24s %12.1f" core_area_um2    $core_area]

@@ -5,8 +5,8 @@
 """Usage: def_check.py DEF --lef LEF... --layers M1-M7 --max-util PCT
 
 Exits 1 when a signal or clock net has a wire or via on a layer
-outside the range, or when cells, taps and macros (fill left out)
-cover more of the core than the limit.
+outside the range, or when cells, taps and macros
+cover more of the core than the limit (fill and decap left out).
 """
 import argparse
 import re
@@ -62,7 +62,7 @@ def main():
                 section = None
             elif section == "COMPONENTS" and words[0] == "-":
                 master = words[2]
-                if master.startswith("FILLER"):
+                if master.startswith("FILLER") or master.startswith("DECAP"):
                     fill += 1
                 elif master not in sizes:
                     sys.exit(f"def_check: no LEF size for {master}")
@@ -90,7 +90,7 @@ def main():
         print(f"M{layer}: {len(used[layer])} nets{'  OUTSIDE ' + args.layers if outside else ''}")
         faults += outside
     utilization = 100.0 * area / core
-    print(f"utilization {utilization:.1f}% of {core:.1f} um2 (limit {args.max_util:.0f}%), {fill} fillers left out")
+    print(f"utilization {utilization:.1f}% of {core:.1f} um2 (limit {args.max_util:.0f}%), {fill} fill and decap cells left out")
     if utilization > args.max_util:
         print("FAIL: utilization over the limit")
         faults += 1

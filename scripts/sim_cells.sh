@@ -23,9 +23,9 @@ for lib in "$lib_dir"/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*; do
 done
 
 yosys -q -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $out/cells.v"
-# Physical-only cells have no Liberty entry
+# Physical-only cells, fill and decap, have no Liberty entry
 for flavor in R L SL; do
-  for cell in TAPCELL FILLER FILLERxp5; do
+  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do
     printf 'module %s_ASAP7_75t_%s;\nendmodule\n' "$cell" "$flavor" >> "$out/cells.v"
   done
 done

@@ -1,0 +1,137 @@
+# ==============================================================
+# opah_grp_lp_reduced_a0.toml   Tapeout block of the reduced slot
+# ==============================================================
+# The low-power block with the REVISION register, spare cell groups
+# and decap in its base layers, synthesized at 943.3 ps and laid out
+# anew with the released reduced block's east edge. files.synth is
+# the block's own synthesized netlist; scan is inserted in the layout.
+
+include = "signoff/opah_grp_lp_reduced_a0.limits.toml"
+design  = "$build/a0_src/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/a0/synth/opah_grp.v"
+def   = "$build/a0/final/opah_grp.def"
+gds   = "$build/a0/final/opah_grp.gds"
+
+# --------------------------------------------------------------
+# Frozen against the routed released reduced block
+# --------------------------------------------------------------
+
+[frozen]
+start  = "$build/reduced/final/opah_grp.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the tapeout block drops into the reduced slot: the released reduced block's die and core and every pin at its coordinates and layer; its cells and clock trees are laid out anew from its own netlist"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opah_grp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opah_grp_eco_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# --------------------------------------------------------------
+# REVISION case, beside the design's twelve bench runs
+# --------------------------------------------------------------
+# The bench holds the sign-off's most runs already, so the case runs
+# as a bench of its own on the same files; it is not a release bar.
+
+[[extra_bench]]
+top      = "opah_grp_tb"
+files    = ["$build/a0_src/bench/tb/models/fakeram_256x64.sv", "$build/a0_src/bench/tb/models/fakeram7_256x34.sv",
+            "$build/a0_src/bench/tb/models/fakeram7_128x64.sv", "$build/a0_src/bench/tb/grp_model.sv",
+            "$build/a0_src/bench/tb/grp_stimulus.sv", "$build/a0_src/bench/tb/grp_port_checks.sv",
+            "$build/a0_src/bench/tb/opah_grp_tb.sv"]
+plusargs = ["+test=revision"]
+
+# --------------------------------------------------------------
+# Scan, added in the layout flow
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flip-flops and stitched into eight chains after placement"
+
+# --------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.req_in"]
+reason = "four-phase request, registered in clk_reg, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg.done"]
+reason = "access done level from clk_core back into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.we_in", "u_reg.addr_in", "u_reg.wdata_in"]
+reason = "held from the rise of req_in until after its fall; captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg.read_data"]
+reason = "held stable in clk_core while done is high; captured after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_reg_n"]
+to     = ["u_reg.u_sync_reg_reset.*"]
+reason = "the rst_reg_n pin is copied into clk_core by two plain flip-flops without reset, whose output arms the synchronized register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset pin is sampled by two plain flip-flops of its own clock, with no asynchronous clear, so assertion and release are both synchronous"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift; the resets are held inactive while shifting"
+
+# --------------------------------------------------------------
+# Hand-off views, rebuilt by make views VIEWS_BLOCK=lp_reduced
+# --------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/opah_grp_lp_reduced_a0.lef"
+built     = "$build/a0/views/opah_grp_lp_reduced_a0.lef"
+
+[[rebuilt]]
+committed = "views/opah_grp_lp_reduced_a0_ss.lib"
+built     = "$build/a0/views/opah_grp_lp_reduced_a0_ss.lib"
+
+[[rebuilt]]
+committed = "views/opah_grp_lp_reduced_a0_ff.lib"
+built     = "$build/a0/views/opah_grp_lp_reduced_a0_ff.lib"
