@@ -39,7 +39,7 @@ set base_width  [expr {$core_width / (1.0 - [dict get $settings EAST_CUT_PCT] / 
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
@@ -184,12 +184,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[llength $clocks] != 1} { miss "chain $chain mixes clocks: $clocks" }
     puts "chain $chain: $length flops on [join $clocks ,]"
 }
+
+# Spare flip-flops (spare_*) are kept out of the chains, because their
+# inputs are tied and a metal-only change must be able to take one up
+# without a new stitch. Any other scan flop left out is a miss.
+set in_chain [dict create]
+foreach name $chained { dict set in_chain $name 1 }
 set scan_flops 0
+set spares {}
+set unchained {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        lappend spares $name
+        if {[dict exists $in_chain $name]} { miss "spare flop $name is in a scan chain" }
+        continue
+    }
+    incr scan_flops
+    if {![dict exists $in_chain $name]} { lappend unchained $name }
 }
-if {[llength $chained] != $scan_flops || [llength [lsort -unique $chained]] != $scan_flops} {
-    miss "[llength $chained] chained flops against $scan_flops scan flops"
+if {[llength $spares]} {
+    puts "spares: [llength $spares] spare flops in no chain (inputs tied, no path, kept out of scan for metal-only changes)"
+    puts "spare flops: [join [lsort $spares]]"
+}
+foreach name [lrange $unchained 0 9] { miss "scan flop $name is in no chain" }
+set chained_flops [llength [lsearch -all -inline -not -glob $chained spare_*]]
+if {$chained_flops != $scan_flops || [llength [lsort -unique $chained]] != [llength $chained]} {
+    miss "$chained_flops chained flops against $scan_flops scan flops"
 }
 
 # --------------------------------------------------------------
