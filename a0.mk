@@ -309,7 +309,7 @@ A0_OWN_CHECKS = a0_powerup_netlist:a0_powerup_netlist \
              a0_scan_shift:a0_scan_shift a0_scan_shift_bad:a0_scan_shift_bad \
              a0_reset_sim:a0_reset_sim a0_reset_sim_bad:a0_reset_sim_bad \
              a0_chain_sync:a0_chain_sync a0_abstract:a0_abstract \
-             a0_checks:a0_checks a0_checks_bad:a0_checks_bad \
+             a0_checks:a0_checks a0_checks_bad:a0_checks_bad a0_check_bad:a0_check_bad \
              a0_sram_gating:a0_sram_gating a0_sram_gating_bad:a0_sram_gating_bad \
              a0_spares:a0_spares a0_spares_bad:a0_spares_bad \
              a0_digest:a0_digest a0_digest_bad:a0_digest_bad \

@@ -69,6 +69,3 @@ a0_check_bad: $(A0_PLACE_DEF)
 	@grep -q "^MISS: scan flop unchained_spare_.* is in no chain" $(A0_CHECK_DIR)/check_bad.log || \
 	  { echo "a0_check_bad: failed without naming the unchained flop"; exit 1; }
 	@echo "a0_check_bad: failed as it must"
-
-A0_OWN_CHECKS = a0_spares:a0_spares a0_spares_bad:a0_spares_bad a0_digest:a0_digest a0_digest_bad:a0_digest_bad \
-                a0_check_bad:a0_check_bad
