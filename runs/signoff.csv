@@ -79,6 +79,22 @@ opah_grp_lp_reduced,setup_slack_ns,0.027158
 opah_grp_lp_reduced,synth_cells,39866
 opah_grp_lp_reduced,timed_endpoints,41056
 opah_grp_lp_reduced,wire_length_um,434604
+opah_grp_lp_reduced_a0,bench_batch_cycles,10321
+opah_grp_lp_reduced_a0,bench_latency_cycles,240
+opah_grp_lp_reduced_a0,cell_area_um2,6981.43
+opah_grp_lp_reduced_a0,core_area_um2,38809.4
+opah_grp_lp_reduced_a0,die_area_um2,38809.4
+opah_grp_lp_reduced_a0,excepted_endpoints,335
+opah_grp_lp_reduced_a0,exceptions,12
+opah_grp_lp_reduced_a0,hold_slack_ns,0.007127
+opah_grp_lp_reduced_a0,max_delays_ns,0.9433
+opah_grp_lp_reduced_a0,multicycles,3
+opah_grp_lp_reduced_a0,period_ns,0.9433
+opah_grp_lp_reduced_a0,power_mw,57.1774
+opah_grp_lp_reduced_a0,setup_slack_ns,0.024361
+opah_grp_lp_reduced_a0,synth_cells,39696
+opah_grp_lp_reduced_a0,timed_endpoints,41056
+opah_grp_lp_reduced_a0,wire_length_um,434244
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
