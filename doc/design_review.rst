@@ -350,3 +350,45 @@ form.
      - minor
      - Release 1.3 left no row, so the case does not arise. A row released earlier would be carried with its recorded figure.
      - The release 1.4 run of all seven configurations and tb/pending as committed (the record Release 1.4).
+
+8. Review of the release 1.5 tapeout block
+==========================================
+
+The findings of the review of the plan of the tapeout block of the reduced
+slot (specification section 17) are listed in the following table in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-46
+     - A setup or power miss of A0 released with the base layers could never be closed by a metal revision, since every cell and its place is fixed in the base layers.
+     - serious
+     - A0 keeps no row in tb/pending at release, setup and power included. If it cannot close, it is not released (specification section 17.6).
+     - The release 1.5 run of A0 at SIGNOFF PASS and tb/pending as committed.
+   * - DR-47
+     - No committed file said which A0 was released, so a metal revision could start from a database whose base layers differ from the ones taped out.
+     - serious
+     - A digest of A0's base layers is committed with its generator, and the release run must reproduce it at the pinned thread count. A metal revision starts only from a database that matches it (specification section 17.5).
+     - The own base-layer digest check (make a0_digest) in the release run, with its failing case make a0_digest_bad, in which one cell is moved.
+   * - DR-48
+     - REVISION reads 0 like an unlisted address, so a read path wired to the wrong tie, or to none, passes the bench and the equivalence check.
+     - serious
+     - Each bit's read is tested after a metal edit that sets it: eight edits on a copy of the final netlist, one bit each, and each read must return 1 << k (specification section 17.4).
+     - The netlist revision test make a0_revision_netlist and its failing case make a0_revision_netlist_bad; the bench case +test=revision in eco/revision_bench.patch, run as an extra bench of the configuration since the bench holds the sign-off's twelve runs already.
+   * - DR-49
+     - Decap placed after detailed routing adds M1 obstructions that the router never saw.
+     - minor
+     - Decap goes in after global routing and before detailed routing, and the fillers after detailed routing (specification section 17.3).
+     - A0's routing check and DRC in the release run; decap count and area in the record The tapeout block of the reduced slot.
+   * - DR-50
+     - The release rule must keep rows released earlier with their figures.
+     - minor
+     - Release 1.4 left no row, so the case does not arise.
+     - tb/pending at release 1.5.

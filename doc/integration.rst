@@ -470,3 +470,80 @@ Their order comes from the block's own placement, so patterns made for the
 enable, so shift clocks every flip-flop and every SRAM as before. Every
 synchronizer stage, the two arming stages of release 1.1 among them, stays
 out of scan.
+
+12. Tapeout block of the reduced slot
+=====================================
+
+Release 1.5 adds ``opah_grp_lp_reduced_a0`` (the specification, section 17),
+the database of the reduced slot that goes to tapeout, A0 for base layers A
+and metal revision 0. It is the low-power block of section 11 with spare cell
+groups, decap cells and the REVISION register added in the base layers, and
+it has the low-power block's clocks, modes, limits, pins and outline. It takes
+the place of the other reduced-slot blocks without a change to the SoC's
+floorplan or routing. Its netlist, chains, clock trees, parasitics and timing
+models are its own, so the SoC takes all of its views and makes the block's
+test patterns and its flat timing again from them. The committed files are
+given in the following table.
+
+===========================================  ==============================================
+File (views/)                                Use
+===========================================  ==============================================
+opah_grp_lp_reduced_a0.lef                   abstract, equal to opah_grp_reduced.lef beyond
+                                             its first line
+opah_grp_lp_reduced_a0_ss.lib                timing model, SS
+opah_grp_lp_reduced_a0_ff.lib                timing model, FF
+opah_grp_lp_reduced_a0.base_layers.txt       digest of A0's base layers
+===========================================  ==============================================
+
+The netlist, parasitics, constraints and GDS are written by ``make views
+VIEWS_BLOCK=lp_reduced_a0`` into the build folder, as for the other blocks. The digest names the released base layers. A
+metal revision is made only from an A0 database that reproduces it, and it
+must reproduce it again after the change (the specification, section 17.5).
+Software tells A0 from the released blocks only by the slot's integration,
+since both read 0 at the REVISION address, and A1 onwards by the value (the
+interface document, section 3).
+
+The port budgets, the port register skew bound and the scan ports are those
+of sections 5 and 6. The chains are those of section 6.2 in clock, content
+class and length, counted by the scan shift simulation of the block's routed
+netlist: 1,359 flip-flops in chains 0 to 3, 1,358 in chain 4, 289 in chains
+5 and 6 and 81 in chain 7, as in the low-power block. The REVISION ties add
+no flip-flop, and the 174 spare flip-flops stay out of scan. The order comes
+from the block's own placement, so patterns made for another block do not
+apply to it. Every synchronizer stage stays out of scan.
+
+The clock insertion delays from the view build are given in the following
+table in the form of section 4, rise to rise, with the low-power block's
+beside them. The spare flip-flops, two in each group, are clk_core sinks of
+their own.
+
+=============================  ======================  ======================
+Clock and corner               Low-power block         Tapeout block
+=============================  ======================  ======================
+clk_core, SS                   215.9 - 347.5 ps        169.0 - 263.9 ps
+clk_core, FF                   123.8 - 200.7 ps        104.3 - 171.0 ps
+clk_tx, SS / FF                261.0 - 310.9 /         159.7 - 193.6 /
+                               143.9 - 171.7           99.9 - 124.1
+clk_reg, SS / FF               73.1 - 86.7 /           66.4 - 77.3 /
+                               40.3 - 48.5             44.5 - 51.9
+=============================  ======================  ======================
+
+The tapeout block's trees are shorter than the low-power block's (on
+clk_core, 554 buffers in up to nine levels against 455 in up to eight, with
+smaller fan-outs), so its latest clk_core arrival at SS comes 83.6 ps
+earlier. A top that was balanced to the low-power block's views must be
+balanced again to A0's.
+
+The figures of the sign-off's power check at TT are given in the following
+table against the low-power block's. The power is an estimate, as every SRAM
+figure of the project. The kit has no Liberty view of the decap cells, so
+their leakage is not included.
+
+=========================  ==================  ==================
+Item                       Low-power block     Tapeout block
+=========================  ==================  ==================
+Power on the workload      56.8 mW             57.2 mW
+SRAMs                      35.6 mW             35.6 mW
+Logic and clock tree       21.3 mW             21.6 mW
+IR drop, worst rail        0.74% (5.17 mV)     0.71% (4.98 mV)
+=========================  ==================  ==================

@@ -120,6 +120,9 @@ Address        Name                  Access  Contents
 0x002          STATUS                R       bits 8:0 candidates accepted and not yet taken for
                                              prefetch, bits 24:16 result words held in the
                                              result buffer
+0x003          REVISION              R       tapeout block only: bits 7:4 base-layer revision
+                                             (A = 0), bits 3:0 metal revision, bits 31:8
+                                             read 0; A0 reads 0x00000000
 0x010 + m      THRESH_SHADOW[m]      R/W     bits 11:0 shadow threshold Tm (m = 0..13), two's
                                              complement; bits 31:12 read 0
 0x020 + m      THRESH_ACTIVE[m]      R       bits 11:0 active threshold Tm
@@ -136,6 +139,12 @@ low word and then the high word of the same user. A user table entry is
 therefore always written whole, and no field of another user changes.
 Reset values are zero except ID and the thresholds (section 3.4 of the
 specification, in both sets).
+
+Software reads REVISION to tell revisions of the tapeout block apart. A0
+reads 0x00000000, and each metal revision sets its number in bits 3:0 (A1
+reads 0x00000001). The released blocks also read 0 at 0x003, as an unlisted
+address, so software tells A0 from them only by the slot's integration, and
+A1 onwards by the value. Writes to REVISION are acknowledged and ignored.
 
 4. Meeting requests
 ===================

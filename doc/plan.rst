@@ -1199,3 +1199,193 @@ tb/pending and the README, the release goes on with the best routed database,
 and the README and the integration notes say that the block is not signed off.
 A miss of the frozen slot, of equivalence or of a released configuration is
 never left open.
+
+17. Tapeout block of the reduced slot
+=====================================
+
+Release 1.5 adds opah_grp_lp_reduced_a0, the database of the reduced slot
+that goes to tapeout. It is named A0 for base layers A and metal revision 0.
+Its function, clocks, modes, limits, pins and outline are those of the
+low-power block of section 16, and its abstract equals the released reduced
+block's but for its first line, so it drops into the same slot. It differs
+from the low-power block by three additions in the base layers, which let a
+later revision in metal alone fix a logic error and report itself to
+software:
+
+- groups of spare cells spread over the core (sections 17.1 and 17.2),
+- decap cells in the row gaps (section 17.3),
+- the read-only REVISION register, whose bits are tie cells, each with a tie
+  of the other value beside it (section 17.4).
+
+The RTL is the low-power block's patched RTL with the REVISION patch in eco/
+applied on top. It is synthesized at 943.3 ps with the release's script and
+cell set and laid out anew on the released reduced block's floorplan by the
+low-power block's flow, with two more steps. The spare groups and the
+REVISION partner ties are added after global placement and the scan stitch,
+ahead of repair and legalization, and the decap cells after global routing
+and antenna repair, ahead of detailed routing. The chains, clock trees and
+timing models are new.
+
+17.1 Spare cells
+----------------
+
+Every group holds the cells given in the following table. The mix gives
+inverters, a buffer, two-input and complex gates and two scan flip-flops for
+small logic fixes. One TIEHIx1 and one TIELOx1 tie every input of the group.
+The NAND2 and AOI22 inputs are tied high and all other inputs low, so each
+spare output sits at a defined level and each spare flip-flop is in
+functional mode with its scan enable low. The outputs are left open.
+
+=============  =====  ==========  =====================
+Cell           Count  Width (um)  Inputs tied
+=============  =====  ==========  =====================
+INVx2          2      0.216       low
+BUFx4          1      0.378       low
+NAND2x1        2      0.324       high
+NOR2x1         2      0.324       low
+AOI22x1        1      0.540       high
+OAI22x1        1      0.540       low
+XOR2x1         1      0.648       low
+SDFHx1         2      1.350       low (D, SI, SE)
+TIEHIx1        1      0.162
+TIELOx1        1      0.162
+Group          14     6.858
+=============  =====  ==========  =====================
+
+The cells of a group stand in one row, 6.858 um x 0.27 um = 1.85 um2
+(127 sites). The spare flip-flops are clocked by clk_core from the clock
+tree and are kept out of the scan chains. A revision that takes one into use
+therefore needs no clock wiring, and the tree has already been balanced with
+it.
+
+17.2 Spare placement and reach
+------------------------------
+
+The core is cut into tiles of 20 um, counted from its lower-left corner.
+Every tile with rows holds standard cells (taps at least, and port buffers
+along the die edges once the clock tree stage has added them), so each gets
+one group after global placement. The group is placed at the centre of the
+tile's row area, moved onto the nearest row: the tile's centre where rows
+cover the whole tile, and the middle of the strip where rows leave a strip
+beside the macros or along the die edge. Its cells start as two short lines
+of about 3 and 4 um around that point and are then legalized with the rest
+of the design.
+
+A point of a full tile lies at most 20 / sqrt(2) = 14.1 um from the tile's
+centre, so the reach bound is 15 um, centre to centre and Euclidean, which
+leaves about 1 um for legalization. Each logic cell of the final database
+must have a spare of each type within that distance, and the spare check
+measures it per cell and per type.
+
+The reduced core is 236.41 x 164.16 um, or 12 x 9 = 108 tiles with the last
+column and row cut short, and rows reach into 87 of them, through the
+channels between the macros and along the die edges. The block therefore
+has 87 groups, 1,218 spare cells and 161.1 um2 (0.42% of the 38,809 um2
+core), against an estimate of 50 to 60 groups that counted the central band
+of logic only. The measured reach and the counts are given in the README.
+
+17.3 Decap
+----------
+
+Decap cells are placed after global routing and antenna repair and before
+detailed routing, so the router sees their M1 shapes as blockages. Each row
+gap takes the widest of DECAPx10, DECAPx6, DECAPx4, DECAPx2 and DECAPx1 that
+fits, widest first, and the supply connections are then made again. Gaps
+under 4 sites, the width of DECAPx1 (0.216 um), are left to the fillers,
+which are placed after detailed routing as in the released blocks. The kit
+has no Liberty view of the decap cells, so their leakage is not in the power
+figure.
+
+17.4 REVISION register
+----------------------
+
+REVISION is a read-only register at address 0x003 of the register port (the
+interface document, section 3). Its fields are given in the following table.
+
+=====  ====================  ========
+Bits   Field                 A0 value
+=====  ====================  ========
+31:8   zero                  0
+7:4    base-layer revision   0 (A)
+3:0    metal revision        0
+=====  ====================  ========
+
+A0 reads 0x00000000. Each of the eight bits comes from a kit tie cell
+(TIEHIx1 or TIELOx1) behind the wrapper rev_tie, which synthesis keeps, so
+no constant enters the read multiplexer and each bit is set by one wire.
+Each bit's tie gets a tie of the other value, rev_partner_<k> for bit k,
+which must lie within 5 um of it. A metal revision changes bit k by moving
+the load of the bit's tie to rev_partner_<k>.
+
+A read path wired to the wrong tie, or to none, also reads 0, as an unlisted
+address does, so neither the bench nor the equivalence check can tell it
+from a correct one. The netlist revision test therefore makes eight metal
+edits on a copy of the final netlist, one bit at a time, and a read of
+REVISION after edit k must return 1 << k. The bench case of the revision
+register reads REVISION after reset and after writes, which it must ignore.
+
+17.5 Metal-only change
+----------------------
+
+A metal revision of A0, A1 first, changes the metal layers only and follows
+these steps:
+
+1. It starts only from an A0 database whose base-layer digest matches the
+   committed one.
+2. Only wires, vias and the connections of existing cells change. Spare
+   cells and partner ties are taken into use by rewiring, and no cell is
+   added, removed, moved, resized or swapped, fill included.
+3. The revision's sign-off runs the frozen comparison with ``base_layers``
+   against A0's final database, which must hold the same cells in the same
+   places.
+4. The base-layer digest is checked again after the change.
+5. Bit k of REVISION is changed by moving its load from the bit's tie to
+   rev_partner_<k>, so A1 sets bit 0 and reads 0x00000001.
+
+The digest of A0's base layers covers every cell and macro of the final
+database with its master, place and orientation, fill included. It is
+committed with the script that writes it, and the release run must
+reproduce it at the pinned thread count. A
+difference means the database is not the one that was released.
+
+17.6 Targets
+------------
+
+The targets of the tapeout block are given in the following table. The
+README gives the measured value of each and the build it comes from.
+
+=================================  ===================================================
+Item                               Target
+=================================  ===================================================
+Setup, functional mode             SS, 943.3 ps with 28.3 ps uncertainty and 5% OCV,
+                                   worst slack at least 0, TNS 0
+Setup, shift mode                  SS, as released (100 MHz)
+Hold, both modes                   FF, 8 ps uncertainty, worst slack at least 0
+Port budgets, port register skew   as the limits give; every clock's port registers
+                                   within the bound of section 9.2
+IR drop                            at most 3% with 1.5 mW per SRAM
+SLVT share                         at most 25% of cells
+DRC, LVS                           as released
+Power on the workload              at most 65 mW at TT (estimate, section 16.4)
+Cells and utilization              counted; about 53 to 55% of 38,809 um2
+Pins, pin order, outline           equal to the released reduced block's (frozen
+                                   comparison)
+Abstract                           equal to ``views/opah_grp_reduced.lef`` beyond its
+                                   first line
+Logic                              equivalent to its own synthesized netlist and to
+                                   its RTL
+Bench goals                        as released: batch at most 10,600 cycles, latency
+                                   at most 256 cycles
+Spare cells                        one group in every tile that holds logic cells,
+                                   with the mix of section 17.1; every logic cell
+                                   within 15 um of a spare of each type
+REVISION read path                 reads 1 << k after the edit of bit k, for each of
+                                   the eight bits; each partner within 5 um
+Base-layer digest                  reproduced by the release run
+=================================  ===================================================
+
+Every limit holds at both corners in both modes. A setup or power miss of
+A0 lies in the base layers and could never be closed by a metal revision, so
+A0 keeps no row in tb/pending at release, setup and power included, and a
+block that cannot close is not released. A miss of the frozen slot, of
+equivalence or of a released configuration is never left open either.

@@ -142,6 +142,268 @@ low-power block for the reduced slot).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1 under new numbers
 
+The summary of release 1.4 that the README gave until release 1.5, with
+the targets and results of all seven blocks side by side, follows unchanged
+in section 1.1, and the open items it listed at release 1.4 in section 1.2.
+
+1.1 Release 1.4
+---------------
+
+Release 1.4 is commit ee8eb62. The low-power block was recorded by ``make
+signoff`` at commit 532c814 in a clean checkout. In a second clean checkout
+at ee8eb62, which adds the recorded figures and changes documents only, the
+seven blocks were built from synthesis with their views, and ``make
+release`` ran the release bars of all seven configurations, one at a time
+(the release notes, section 1). The verdicts are given in the following
+table.
+
+==========================  ======================================  ======================================
+Configuration               Whole sign-off (recording)              make release (ee8eb62)
+==========================  ======================================  ======================================
+opah_grp                    recorded in release 1.2                 SIGNOFF PASS, 30 passed
+opah_grp_reduced            recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_eco                recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast               recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       recorded in release 1.3 (2c54bdf)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced         SIGNOFF PASS, 30 passed (532c814)       SIGNOFF PASS, 31 passed
+==========================  ======================================  ======================================
+
+The six released configurations repeated their recorded figures and the
+low-power block those recorded at 532c814 (the release runs' record check, 18
+of 18 items each), in a new build from synthesis on a different machine from
+the recording run's. The project's own checks passed on all seven final
+netlists (67 checks, each failing case failing as it must). The SRAM gating
+check of the low-power block failed at first after ``make release``, since it
+read the folder of a whole ``make signoff`` run that the release run does not
+write; from commit 3667b08 it takes the power group from a sign-off run of its
+own, and it then passed with its failing case (the release notes, section 1).
+tb/pending has no row: the seven blocks are signed off.
+
+The targets of the specification are compared with the measured results of
+each block in the following table. Each column comes from the whole sign-off
+that recorded the block, at commit 5c03222 for the two 1.0 blocks, 69684df
+for the ECO blocks, d7d9749 for the grade, 2c54bdf for the reduced grade and
+532c814 for the low-power block.
+The other figures (utilization, SLVT share, cell counts, pins and
+equivalence) are given in the release notes, in the section of the release
+that added the block.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Target
+     - opah_grp
+     - opah_grp_reduced
+     - opah_grp_eco
+     - opah_grp_reduced_eco
+     - opah_grp_fast
+     - opah_grp_fast_reduced
+     - opah_grp_lp_reduced
+   * - clk_core period at SS (ps)
+     - 943.3 (1.06 GHz), grade 892.8 (1.12 GHz)
+     - 943.3
+     - 943.3
+     - 943.3
+     - 943.3
+     - 892.8
+     - 892.8
+     - 943.3
+   * - Setup slack, func, SS (ps)
+     - 0 or more, TNS 0, with 3% uncertainty (grade 26.8 ps) and 5% OCV
+     - +23.9
+     - +23.5
+     - +23.9
+     - +23.5
+     - +32.6
+     - +21.1
+     - +27.2
+   * - Setup slack, shift, SS (ps)
+     - 0 or more at 10 ns
+     - +582.3
+     - +593.6
+     - +582.2
+     - +593.6
+     - +579.3
+     - +585.9
+     - +688.3
+   * - Hold slack, FF, func / shift (ps)
+     - 0 or more with 8 ps uncertainty
+     - +9.4 / +9.4
+     - +3.9 / +3.9
+     - +9.4 / +9.4
+     - +3.9 / +3.9
+     - +4.7 / +4.7
+     - +8.3 / +4.8
+     - +3.2 / +3.2
+   * - Port budgets
+     - scheduler 45%, channel 50%, register 40%, bus 55% of the port's clock
+     - held
+     - held
+     - held
+     - held
+     - held
+     - held
+     - held
+   * - Outline (um)
+     - base 246.24 x 164.16, reduced east edge in by 4%
+     - 246.24 x 164.16
+     - 236.41 x 164.16
+     - 246.24 x 164.16
+     - 236.41 x 164.16
+     - 246.24 x 164.16
+     - 236.41 x 164.16
+     - 236.41 x 164.16
+   * - Static IR drop
+     - 3% per rail with 1.5 mW per SRAM
+     - 1.01% at 114.2 mW
+     - 1.01% at 114.0 mW
+     - 1.01% at 114.2 mW
+     - 1.01% at 114.0 mW
+     - 1.05% at 118.7 mW
+     - 1.05% at 118.8 mW
+     - 0.74% at 56.8 mW
+   * - Power on the workload, TT (mW)
+     - low-power block 65 (estimate); no goal for the others
+     - 114.2
+     - 114.0
+     - 114.2
+     - 114.0
+     - 118.7
+     - 118.8
+     - 56.8
+   * - DRC violations
+     - kit deck, no class of error beyond a stock block's
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Batch of 64 four-user candidates (cycles)
+     - 10,600
+     - 10,321
+     - 10,321
+     - 10,321
+     - 10,321
+     - 10,321
+     - 10,321
+     - 10,321
+   * - Four-user latency, idle (cycles)
+     - 256
+     - 240
+     - 240
+     - 240
+     - 240
+     - 240
+     - 240
+     - 240
+   * - Mutants caught
+     - 85% of 30, 70% of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+1.2 Open items
+--------------
+
+The seven blocks are signed off, and tb/pending, the project's one list of
+open items, has no row. The following weaknesses and limits remain, and are
+written down here.
+
+- The low-power block's power (56.8 mW) is an estimate: the SRAM figures rest
+  on the macros' typical-only view, and the activity, taken without cell
+  delays, leaves glitch power out. Its SRAM clock energy follows the chip
+  enables' duty on the workload and grows with a busier traffic (the
+  integration notes, section 11).
+- The low-power block's function is held to its own patched RTL by the
+  equivalence check and to release 1.1 by the locked bench, the gate
+  simulations and the power-up cases; no formal comparison with the release
+  1.1 RTL was run. Its register gates open during reset, so registers without
+  reset load their data input there instead of holding it, which no output
+  reads before the next load.
+- The register gates split some packed arrays (the solver's loss words, the
+  vector registers, the context slots) over several clock gates, which the
+  simulator's lint reports as variables driven from blocks of different
+  clocking (11 warnings); synthesis, the bench and the equivalence check
+  take them as intended.
+- The SRAM gates are sized up from ICGx1 to ICGx4DC in the clock tree stage.
+  The netlist simulations take the larger cell's model from the ICGx1 model,
+  since both have the same state table; the sign-off's gate simulation reads
+  the cells from Liberty.
+- The low-power block's hold at FF is +3.2 ps in both modes, on a transmit
+  bus input against its port budget's reference register, as in the
+  released reduced block (+3.9 ps); it was met and not changed. Register
+  groups worth about 1.6 mW more were not gated (the record The low-power
+  block for the reduced slot, section 3), and no further attempt was made,
+  since the first layout with all gates met every target.
+
+- The 1.12 GHz grade exists in both outlines from release 1.3 on; release
+  1.2 had it in the base outline only (DR-35). The reduced grade's timing
+  models differ from the base-outline grade's (the views document, section
+  7), so an SoC takes the views of the block in its slot.
+- The reduced grade's hold at FF in shift is +4.8 ps, on rst_reg_n into its
+  reset synchronizer's first stage: the input delay counts from a clk_reg
+  register on another leaf, 9.7 ps earlier than the capturing stage (the
+  record of run FR1, section 7). Its transmit bus hold is +8.3 ps, thicker
+  than the grade's +4.7 ps, so the clk_tx branches were not rebalanced.
+- The reduced grade was laid out once and met every target, so no threshold
+  or drive change, clock-tree setting, placement constraint or timing ECO
+  stage was needed or tried; the three-attempt rule of its plan was not used.
+- The grade's hold at FF is +4.7 ps, against +9.4 ps in the base block, on a
+  transmit bus input whose port budget counts from a register of the other
+  transmit stage's branch, 26.1 ps earlier than the capturing register (the
+  record of run F1, section 8). The faster clk_core is not on that path. The
+  SRAM lead rule against the launching registers was laid out in the grade
+  only; the released blocks keep the rule against the mean.
+- The grade was laid out once and met its period from placement on, so no
+  timing ECO stage, threshold or drive assignment by hand, or macro move was
+  needed or tried; the three-attempt rule of its plan was not used.
+- Mutant 92 (the airtime stage capturing its inputs in every cycle) survives
+  every bench run. A candidate's context slot is rewritten only after its
+  result word has been formed, so no port can tell it apart, but the
+  equivalence tool gave no proof either way (the record Resets sampled at
+  clock edges, section 3). Mutant 14 is unreachable by the bound of
+  specification section 4.3.
+- SRAM timing, power and IR drop rest on the macros' typical-only views and
+  are estimates.
+- The bench never changes a reset pin within 5 ps of a clock edge, so the
+  one-edge uncertainty of a pin inside a sampling window (DR-24) and the
+  extra synchronizer cycle of DR-27 are not modelled. A reset pin changed one
+  or two edges before scan_mode falls is not simulated (DR-26).
+- In the 1.0 blocks, if clk_reg starts only after rst_core_n is released,
+  or rst_core_n is released before clk_reg edges 1 and 2 of its first reset,
+  the core performs one register access that no master made. Both power-up
+  cases of release 1.1 show it on the 1.0 RTL and netlists. The case is
+  closed in the ECO blocks of release 1.1 and stays open in 1.0, whose users
+  must start clk_reg with rst_reg_n low for 4 cycles before releasing
+  rst_core_n (the integration notes, section 6.1).
+- The power-up cases deposit values inside the design, which the sign-off
+  bench may not do, so they run only through the project's own runner;
+  the sign-off bench of the ECO blocks holds a port-level case of the
+  arming instead.
+- The timing models drop exceptions with ``-to``, so each reset has a setup
+  arc against clk_core in place of its one-period bound, and the hold of the
+  transmit bus inputs rests on the assumed BUFx2 driver (the integration
+  notes, section 5).
+- The reduced block's hold at FF is +3.9 ps, against +9.4 ps in the base, on
+  transmit bus inputs, and its repair put 51 hold cells on the queue and
+  user-table SRAM write data (1 in the base). The cause is in the SRAM clock
+  rule and the port reference registers, not in the reduced settings (the
+  record of release 1.1, section 8), and the rule change it proposes was
+  not laid out.
+- The solver is 19,300 cells against the plan's 15,000, and the four-user
+  latency can be up to 10 cycles longer when a candidate arrives soon after
+  the previous one, within the 256-cycle limit.
+
+
 2. Release 1.3
 ==============
 

@@ -16,3 +16,5 @@ fast_grade_f1,route,48170,7093.8,51.0,32.6,0.0,4.7,0,0,1.12 GHz grade (892.8 ps)
 fast_reduced_fr1,route,48960,7146.4,53.3,21.1,0.0,4.8,0,0,1.12 GHz grade in the reduced outline from the grade's routed netlist; clean checkout of 2c54bdf; first layout run; sign-off figures; SIGNOFF PASS
 lp_reduced_lp1,route,47359,7212.7,53.1,13.9,0.0,7.5,1,0,low-power block with SRAM clocks gated by chip enable (SRAM gates sized to ICGx4DC); layout figures; sign-off power 59.6 mW
 lp_reduced_lp2,route,46013,6917.1,52.7,27.2,0.0,3.2,1,0,low-power block with SRAM and 14 register gates; sign-off figures in the working build; power 56.8 mW; 30 checks pass before recording
+a0_1,route,46312,7134.2,52.8,14.3,0.0,5.6,,0,tapeout block; spare groups at the centre of each tile's logic cells; layout figures; spare reach 26.6 um (230 cells beyond 15 um); overflow not kept
+a0_2,route,46543,6981.4,52.9,24.4,0.0,7.1,1,0,tapeout block; spare groups at the centre of each tile's row area; 87 groups; 60021 decap cells; sign-off figures in the working build; power 57.2 mW; 30 checks pass before recording
