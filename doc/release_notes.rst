@@ -11,7 +11,101 @@ a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
 outline. Each release adds blocks and keeps those of the earlier releases as
 released, and ``make`` rebuilds them exactly. The newest release comes first.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is commit f76c38d, on which the release run ran, and the later
+commits change documents only. It adds opah_grp_lp_reduced_a0, the tapeout
+database of the reduced slot (the specification, section 17): the low-power
+block of release 1.4 with three additions in its base layers. 87 spare groups
+of 14 cells (two INVx2, BUFx4, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1,
+XOR2x1, two scan flip-flops, TIEHIx1 and TIELOx1) stand one on each 20 um
+tile with rows, inputs tied and outputs open, every logic cell within 14.35
+um of a spare of each type. 60,021 decap cells fill the row gaps before
+detailed routing. A read-only REVISION register at 0x003 reads 0x00000000,
+each of its eight bits a tie cell with a tie of the other value within
+0.31 um, so that a metal revision can set it. Its RTL is the low-power
+block's with the REVISION patch in eco/ on top, synthesized at 943.3 ps and
+laid out anew by the low-power block's flow with a spare stage after global
+placement and a decap stage after global routing. Its outline and all pins
+equal the released reduced block's, and its abstract equals
+``views/opah_grp_reduced.lef`` but for the first line. On the workload it
+draws 57.2 mW at TT, 0.3 mW over the low-power block, with setup +24.4 ps at
+SS and hold +7.1 ps at FF. The second layout (run A0-2) met every target
+(the record The tapeout block of the reduced slot).
+
+.. figure:: images/layout_a0_small.png
+   :width: 346
+
+   opah_grp_lp_reduced_a0, 236.41 x 164.16 um
+
+The base-layer digest of A0's final database (139,915 instances, SHA-256
+e82cb834...e815101) is committed as ``views/opah_grp_lp_reduced_a0.base_layers.txt``
+with its generator, ``scripts/base_digest.py``. A metal revision starts
+only from a database that reproduces it (the specification, section 17.5).
+
+The block's figures were recorded by ``make signoff
+SIGNOFF_CONFIGS=opah_grp_lp_reduced_a0 SIGNOFF_FLAGS=--record`` in a clean
+checkout at commit 16bb65a (SIGNOFF PASS, 30 passed, record not applicable
+to the recording run). That run's own checks ran only five of the block's
+18, because a second definition of the list had replaced the first; the
+fixed list (commit a4ede36) then ran whole on the same build and passed.
+Release 1.5 was built in another clean checkout, a fresh clone at commit
+f76c38d with an empty build folder: the eight blocks from synthesis with
+their views, ``make release`` for each configuration, one at a time, with
+the tapeout block's digest check, and ``scripts/own_checks.sh`` with each
+configuration's own checks (the record Release 1.5). The verdicts are given
+in the following table.
+
+==========================  ======================================  ======================================
+Configuration               Whole sign-off (recording)              make release (f76c38d)
+==========================  ======================================  ======================================
+opah_grp                    recorded in release 1.2                 SIGNOFF PASS, 30 passed
+opah_grp_reduced            recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_eco                recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast               recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       recorded in release 1.3 (2c54bdf)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced         SIGNOFF PASS, 30 passed (532c814)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced_a0      SIGNOFF PASS, 30 passed (16bb65a)       SIGNOFF PASS, 31 passed
+==========================  ======================================  ======================================
+
+Every release run passed its record check (18 of 18 items), so each
+configuration repeated its recorded figures, and ``make a0_digest``
+reproduced the tapeout block's base-layer digest. The project's own checks
+passed on all eight final netlists (85 checks, each failing case failing as
+it must). tb/pending has no row.
+
+1.1 Open items of the tapeout block
+-----------------------------------
+
+tb/pending has no row. The following limits of the tapeout block remain.
+
+- The revision case of eco/revision_bench.patch runs as an extra bench of
+  the configuration, because the bench already holds the sign-off's twelve
+  runs. The whole sign-off runs it, with coverage and mutants, and so does
+  CI, but the release bars do not. The netlist revision test
+  (``make a0_revision_netlist``), one of the block's own checks, shows each
+  bit on its data lane after its metal edit.
+- The netlist revision test edits a copy of the netlist, not the layout, so
+  no metal change of A0 was routed. The spare check measures the distance
+  from each logic cell to a spare of each type, not whether a route to it
+  fits.
+- The kit has no Liberty view of the decap cells, so their leakage is not in
+  the power figure.
+- There are 87 spare groups, 1,218 cells and 0.42% of the core, against the
+  plan's estimate of 50 to 60 groups, because rows reach into 87 of the
+  20 um tiles through the channels and along the die edges.
+- The spare flip-flops are clocked on every cycle and take part of the
+  0.49 mW more that the clock group draws than the low-power block's.
+- The clock trees are shorter than the low-power block's (latest clk_core
+  arrival 83.6 ps earlier at SS), so a top balanced to the low-power block's
+  views must be balanced again to A0's (the integration notes, section 12).
+- The constraint check needed no entry for the spare flip-flops, since
+  their tied inputs leave no unconstrained endpoint. A spare with an open
+  input was seen to fail it in a scratch run.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is commit ee8eb62, on which the release run ran. Commit 3667b08
@@ -146,7 +240,7 @@ The summary of release 1.4 that the README gave until release 1.5, with
 the targets and results of all seven blocks side by side, follows unchanged
 in section 1.1, and the open items it listed at release 1.4 in section 1.2.
 
-1.1 Release 1.4
+2.1 Release 1.4
 ---------------
 
 Release 1.4 is commit ee8eb62. The low-power block was recorded by ``make
@@ -311,7 +405,7 @@ that added the block.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-1.2 Open items
+2.2 Open items
 --------------
 
 The seven blocks are signed off, and tb/pending, the project's one list of
@@ -404,7 +498,7 @@ written down here.
   the previous one, within the 256-cycle limit.
 
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is commit 30965f3, on which the release run ran and which holds
@@ -521,7 +615,7 @@ reduced outline, run FR1).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
@@ -618,7 +712,7 @@ the record The 1.12 GHz grade, run F1).
      - placed and final netlists equal to the patched RTL
      - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit 8a8749a, which holds the figures recorded by the
@@ -690,7 +784,7 @@ targets below holds for the ECO blocks too, with the figures given here.
      - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
      - the same
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 0bbec88, which holds the figures recorded by the
