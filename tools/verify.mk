@@ -14,6 +14,9 @@ NETLIST_SIM = poppy sim --threads 4
 # --------------------------------------------------------------
 EQUIV_CMD = EQ_THREADS=8 EQ_WALL_S=3600 bash tools/eqcheck.sh
 
+# A clock-gated unit against its ungated release, unit by unit
+CG_EQUIV_CMD = EQ_THREADS=8 EQ_WALL_S=2400 bash tools/cg_equiv.sh
+
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
