@@ -339,3 +339,6 @@ include lp_reduced.mk
 
 # The tapeout block of the reduced slot
 include a0.mk
+
+# Leakage estimate of the tapeout block's decap cells
+include decap.mk
