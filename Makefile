@@ -340,5 +340,7 @@ include lp_reduced.mk
 # The tapeout block of the reduced slot
 include a0.mk
 
-# Leakage estimate of the tapeout block's decap cells
+# The macro models' chip-enable property and the queue case, and the
+# leakage estimate of the tapeout block's decap cells
+include macro_check.mk
 include decap.mk

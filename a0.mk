@@ -14,6 +14,7 @@ A0_SRC_DIR         = $(BUILD)/a0_src
 A0_BENCH_DIR       = $(A0_SRC_DIR)/bench
 A0_PATCH           = eco/revision.patch
 A0_BENCH_PATCH     = eco/revision_bench.patch
+A0_QUEUE_PATCH     = eco/queue_bench.patch
 A0_CONFIG          = signoff/$(A0_NAME).toml
 A0_SHIFT_SDC       = $(LP_SHIFT_SDC)
 A0_SDC_FILES       = $(LP_SDC_FILES)
@@ -75,7 +76,7 @@ a0_route: $(A0_ROUTE_DEF)
 
 # --------------------------------------------------------------
 # Patched sources: the low-power block's RTL with the REVISION
-# patch, and the release 1.1 bench with the revision case
+# patch, and the release 1.1 bench with the revision and queue cases
 # --------------------------------------------------------------
 $(A0_SRC_DIR)/rtl.sha256: $(LP_DESIGN) FORCE
 	$(call stamp,$(LP_RTL_FILES) $(A0_PATCH))
@@ -88,13 +89,14 @@ $(A0_SRC_DIR)/rtl/reg_if.sv: $(A0_SRC_DIR)/rtl.sha256
 	@touch $@
 
 $(A0_BENCH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(wildcard tb/*.sv tb/models/*.sv) eco/bench.patch $(A0_BENCH_PATCH))
+	$(call stamp,$(wildcard tb/*.sv tb/models/*.sv) eco/bench.patch $(A0_BENCH_PATCH) $(A0_QUEUE_PATCH))
 
 $(A0_BENCH_DIR)/tb/opah_grp_tb.sv: $(A0_BENCH_DIR)/inputs.sha256
 	rm -rf $(A0_BENCH_DIR)/tb
 	cp -r tb $(A0_BENCH_DIR)/
 	patch -d $(A0_BENCH_DIR) -p1 --no-backup-if-mismatch -s < eco/bench.patch
 	patch -d $(A0_BENCH_DIR) -p1 --no-backup-if-mismatch -s < $(A0_BENCH_PATCH)
+	patch -d $(A0_BENCH_DIR) -p1 --no-backup-if-mismatch -s < $(A0_QUEUE_PATCH)
 	@touch $@
 
 $(A0_DESIGN): $(A0_SRC_DIR)/rtl/reg_if.sv $(A0_BENCH_DIR)/tb/opah_grp_tb.sv scripts/a0_design.py

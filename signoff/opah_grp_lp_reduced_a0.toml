@@ -69,6 +69,20 @@ files    = ["$build/a0_src/bench/tb/models/fakeram_256x64.sv", "$build/a0_src/be
 plusargs = ["+test=revision"]
 
 # --------------------------------------------------------------
+# Queue case: a candidate behind a pending queue read
+# --------------------------------------------------------------
+# Its probe binds into group_seq, which the flat netlists lack, so
+# the probe file is listed here and not in the design's bench.
+
+[[extra_bench]]
+top      = "opah_grp_tb"
+files    = ["$build/a0_src/bench/tb/models/fakeram_256x64.sv", "$build/a0_src/bench/tb/models/fakeram7_256x34.sv",
+            "$build/a0_src/bench/tb/models/fakeram7_128x64.sv", "$build/a0_src/bench/tb/grp_model.sv",
+            "$build/a0_src/bench/tb/grp_stimulus.sv", "$build/a0_src/bench/tb/grp_port_checks.sv",
+            "$build/a0_src/bench/tb/opah_grp_tb.sv", "$build/a0_src/bench/tb/queue_probe.sv"]
+plusargs = ["+test=queue_pending"]
+
+# --------------------------------------------------------------
 # Scan, added in the layout flow
 # --------------------------------------------------------------
 
