@@ -340,7 +340,8 @@ include lp_reduced.mk
 # The tapeout block of the reduced slot
 include a0.mk
 
-# The macro models' chip-enable property and the queue case, and the
-# leakage estimate of the tapeout block's decap cells
+# Clock gating proved against release 1.1, the macro models' chip
+# enable property and the decap leakage estimate
+include cg_proof.mk
 include macro_check.mk
 include decap.mk

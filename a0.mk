@@ -315,7 +315,10 @@ A0_OWN_CHECKS = a0_powerup_netlist:a0_powerup_netlist \
              a0_sram_gating:a0_sram_gating a0_sram_gating_bad:a0_sram_gating_bad \
              a0_spares:a0_spares a0_spares_bad:a0_spares_bad \
              a0_digest:a0_digest a0_digest_bad:a0_digest_bad \
-             a0_revision_netlist:a0_revision_netlist a0_revision_netlist_bad:a0_revision_netlist_bad
+             a0_revision_netlist:a0_revision_netlist a0_revision_netlist_bad:a0_revision_netlist_bad \
+             a0_cg_proof:a0_cg_proof a0_cg_proof_bad:a0_cg_proof_bad \
+             macro_ce_proof:macro_ce_proof macro_ce_proof_bad:macro_ce_proof_bad \
+             a0_queue_bench:a0_queue_bench a0_queue_bench_bad:a0_queue_bench_bad
 
 # --------------------------------------------------------------
 # Small layout picture

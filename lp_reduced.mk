@@ -274,7 +274,8 @@ LP_OWN_CHECKS = lp_reduced_powerup_netlist:lp_reduced_powerup_netlist \
              lp_reduced_reset_sim:lp_reduced_reset_sim lp_reduced_reset_sim_bad:lp_reduced_reset_sim_bad \
              lp_reduced_chain_sync:lp_reduced_chain_sync lp_reduced_abstract:lp_reduced_abstract \
              lp_reduced_checks:lp_reduced_checks lp_reduced_checks_bad:lp_reduced_checks_bad \
-             lp_reduced_sram_gating:lp_reduced_sram_gating lp_reduced_sram_gating_bad:lp_reduced_sram_gating_bad
+             lp_reduced_sram_gating:lp_reduced_sram_gating lp_reduced_sram_gating_bad:lp_reduced_sram_gating_bad \
+             lp_reduced_cg_proof:lp_reduced_cg_proof macro_ce_proof:macro_ce_proof
 
 # --------------------------------------------------------------
 # Sign-off by group
