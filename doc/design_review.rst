@@ -392,3 +392,33 @@ same form.
      - minor
      - Release 1.4 left no row, so the case does not arise.
      - tb/pending at release 1.5.
+
+9. Functional review of the released function
+=============================================
+
+A functional review read the RTL with its four patches against the
+specification, the interface document and the requirements, and worked the
+candidate queue, prefetch, schedule, arithmetic ranges, airtime, tracker,
+result buffer, every register address and each reset alone through it. It
+found no functional defect and two faults in the documents, which are listed
+in the following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-51
+     - Specification section 2.2 said that every clock gate is enabled while its domain is in reset, but the SRAM gates of the low-power block (section 16.2) follow chip enable alone and are closed during a core reset. No port changes, since the macros have no reset.
+     - minor
+     - Section 2.2 states the rule for register gates and says that the SRAM gates follow chip enable, with that reason.
+     - The document alone; the macro property it rests on is proved on the macro models (make macro_ce_proof, with its failing case make macro_ce_proof_bad), and the SRAM clock pins are checked in the gating proof (specification section 16.6).
+   * - DR-52
+     - Interface section 2.1 said that a candidate arriving at an empty queue passes its input register without a queue read. With the prefetch register still full or the queue's read data pending, the sequencer writes it into the queue macro and reads it back, with ready low for one cycle, so a verification engineer working from the document would flag the round trip.
+     - minor
+     - Interface section 2.1 states the condition of the bypass: queue empty, prefetch register free and no queue read in flight.
+     - Eleven of the thirteen bench runs of the tapeout block reach an arrival at an empty queue with the prefetch register full. None reached one with read data pending, and a copy of the RTL without that term passed every run, so the case +test=queue_pending (eco/queue_bench.patch, an extra bench of the tapeout block) reaches it from the ports, and make a0_queue_bench_bad shows that it fails on that copy.

@@ -48,8 +48,13 @@ ready, except chw_ready, which depends on the block's own memory schedule only.
 
 sch_cand_ready is low while the candidate queue holds 256 candidates, and for
 one cycle whenever the sequencer reads a candidate out of the queue macro,
-which is single-port. A candidate that arrives at an empty queue passes its
-input register without a queue read. The
+which is single-port. A candidate goes from its input register straight to
+the sequencer's prefetch register, with no queue write or read, only when the
+queue is empty, the prefetch register is free and no queue read is in flight.
+Otherwise it is written into the queue macro and read back in order, and that
+read takes sch_cand_ready low for one cycle as above. A candidate that arrives
+at an empty queue while the prefetch register still holds the one before it
+therefore takes this round trip, and no candidate is lost or reordered. The
 result port offers result words in the order of the candidates, and the
 best-group word of a batch right after the result word of its last
 candidate. The result buffer is a single-port memory, read into two holding

@@ -76,8 +76,13 @@ also gates every valid, ready and acknowledge output of the domain, so that no
 port accepts or offers a transfer while the logic behind it is in reset. Each of
 these outputs is timed on the clock of the reset that gates it (section 1 of the
 interface), so it changes only after a rising edge of that clock, on a
-register-to-output path within the output budget. Every clock gate is enabled
-while its domain is in reset.
+register-to-output path within the output budget. Every register clock gate is
+enabled while its domain is in reset, so that its registers take their
+synchronous reset. The SRAM clock gates of the low-power and tapeout blocks
+(section 16.2) follow the macro's chip enable alone, in reset or not, so they
+are closed during a core reset except in a cycle that enables the macro. The
+macros have no reset and ignore an edge without chip enable, so no port
+changes.
 
 The effect of each reset alone is given in the following table.
 
@@ -1073,9 +1078,14 @@ and the release 1.1 patches stay as they are.
 
 Each SRAM wrapper clocks its macro through a clock gate (the clock_gate
 wrapper) enabled by the macro's chip enable of that cycle, with scan_en on its
-test enable, as the block's other gates. The macro ignores an edge without chip
-enable, so the function at every port is unchanged and no bench change is
-needed. A gate held open, or enabled more widely than the chip enable, would
+test enable, as the block's other gates. The gating rests on one property of
+the macros: at a rising clock edge with ce_in low, a macro writes no word and
+its rd_out holds. With it the function at every port is unchanged and no
+bench change is needed. The property holds for the macro models of the bench,
+and a formal proof checks it on each of the three models as they stand
+(``make macro_ce_proof``, which must also fail on a copy whose read port loads
+without chip enable). A macro view that breaks the property would break the
+equivalence of section 16.6. A gate held open, or enabled more widely than the chip enable, would
 also change nothing at the ports and would cost about 2.8 mW per macro, so the
 project's own SRAM gating check reads the sign-off's per-instance power of
 the final netlist and holds each macro to its gated figure: the fixed 1.5 mW,
@@ -1200,6 +1210,53 @@ and the README and the integration notes say that the block is not signed off.
 A miss of the frozen slot, of equivalence or of a released configuration is
 never left open.
 
+16.6 Equivalence with release 1.1
+---------------------------------
+
+The gated RTL is proved equal to the release 1.1 RTL unit by unit, in
+functional mode (scan_en and scan_mode at 0), with every register clock gate
+taken as the load enable of its registers (``make a0_cg_proof`` for the
+tapeout block and ``make lp_reduced_cg_proof`` for the low-power block). A
+proof of the whole block at once ended without an answer in 25 minutes, so
+each module that the clock gating patch changes is proved against its
+release 1.1 version: the three SRAM wrappers, airtime_score, chan_store,
+gram_engine, group_seq, reg_if and ginv_solver. Each unit takes three proofs
+of the equivalence tool, and each must end equivalent:
+
+=========  =================================================================
+Proof      Claim
+=========  =================================================================
+golden     the release 1.1 unit's netlist equals its RTL, from reset
+gating     that netlist equals the gated unit's netlist register by
+           register, with every reset input held inactive and each clock
+           gate taken as the enable of its registers
+candidate  the gated unit's netlist equals its RTL, from reset
+=========  =================================================================
+
+Together they show that from one reset the gated RTL behaves as the release
+1.1 RTL at every port of the unit. A fourth proof compares the release 1.1
+RTL with the gated netlist with the reset free after the first, and is
+reported but not required. It holds for the SRAM wrappers, airtime_score and
+reg_if. It fails for chan_store, gram_engine, group_seq and ginv_solver,
+whose gated registers without reset load their data input during a later
+reset, as section 2.2 allows. Such a register is an output of the unit, so
+the difference shows at the unit's port, and only the bench's reset runs
+cover the block after a reset in mid-operation.
+
+The SRAM clock pins differ by design. Before the proofs a script checks that
+every macro of the gated unit is clocked through one clock gate whose enable
+is the net on the macro's ce_in and whose test enable is the held scan
+enable, and that every macro of the release 1.1 unit runs on the clock. The
+clock pins are then left open in both, so that ce_in, we_in, addr_in and
+wd_in are compared in every cycle and rd_out is the same box output. This
+rests on the macro property of section 16.2. The top holds only instances and
+wiring, and a token comparison shows that it differs from release 1.1 only
+by the scan enable connections of the changed units. The check must fail on
+a copy of the gated RTL whose airtime product gate lacks its second pipeline
+step, and on a top with one chip enable swapped. The tapeout block's REVISION
+read returns 0 at 0x003, as release 1.1 does at an unlisted address, and
+reg_if is proved with it.
+
 17. Tapeout block of the reduced slot
 =====================================
 
@@ -1292,9 +1349,31 @@ detailed routing, so the router sees their M1 shapes as blockages. Each row
 gap takes the widest of DECAPx10, DECAPx6, DECAPx4, DECAPx2 and DECAPx1 that
 fits, widest first, and the supply connections are then made again. Gaps
 under 4 sites, the width of DECAPx1 (0.216 um), are left to the fillers,
-which are placed after detailed routing as in the released blocks. The kit
-has no Liberty view of the decap cells, so their leakage is not in the power
-figure.
+which are placed after detailed routing as in the released blocks.
+
+The kit has no Liberty view of the decap cells, so their leakage is not in
+the sign-off's power figure. It is estimated instead (``make
+a0_decap_leakage``): each size is simulated at a DC operating point with the
+kit's cell netlist and BSIM-CMG models at the power figure's corner (TT,
+0.7 V, 25 C), and its supply current is multiplied by the count that the decap
+stage placed. The estimate is given in the following table.
+
+====================  ======  ================  ==========  ==========
+Cell                  Count   Per cell (pA)     Total (nA)  Power (nW)
+====================  ======  ================  ==========  ==========
+DECAPx10              37,322  23.53             878.3       614.8
+DECAPx6               4,924   14.21             70.0        49.0
+DECAPx4               4,867   9.32              45.4        31.8
+DECAPx2               7,349   4.66              34.3        24.0
+DECAPx1               5,559   2.39              13.3        9.3
+Total                 60,021                    1,041.2     728.8
+====================  ======  ================  ==========  ==========
+
+The decap cells add about 0.73 uW, almost all of it gate current, to the
+57.18 mW of the recorded sign-off, or 0.0013%. The same simulation of
+INVx1 reads 1.3 to 1.5 times below its Liberty leakage, so the figure may be
+low by that factor, which leaves it near 1 uW. It is an estimate outside the
+sign-off, at TT and 25 C only, without layout parasitics.
 
 17.4 REVISION register
 ----------------------
@@ -1374,6 +1453,11 @@ Abstract                           equal to ``views/opah_grp_reduced.lef`` beyon
                                    first line
 Logic                              equivalent to its own synthesized netlist and to
                                    its RTL
+Clock gating                       every changed unit equal to release 1.1 from reset
+                                   (section 16.6); the top's wiring as release 1.1
+                                   but for scan enables; the macro property of
+                                   section 16.2 proved on each model
+Decap leakage                      estimated at TT (section 17.3); no limit
 Bench goals                        as released: batch at most 10,600 cycles, latency
                                    at most 256 cycles
 Spare cells                        one group in every tile that holds logic cells,
