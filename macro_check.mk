@@ -82,7 +82,7 @@ A0_QUEUE_LIST = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); 
 
 # One run of the case: a0_queue_run(FILE_LIST,LOG), exit status kept in status
 a0_queue_run = status=0; $(NETLIST_SIM) -v $(A0_QUEUE_CELLS) -f $(1) --top opah_grp_tb --seed 1 \
-                 +test=queue_pending > $(2) 2>&1 || status=$$?; \
+                 +test=queue_pending +queue_probe > $(2) 2>&1 || status=$$?; \
                grep -E "^(ERROR|NOTE .*queue probe|SUMMARY|BENCH)" $(2) | head -8
 
 # Kit cells of the RTL, in a copy of the cell models, because

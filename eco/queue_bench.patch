@@ -4,8 +4,9 @@ second. At a gap of 6 the third arrives at an empty queue with the prefetch regi
 the read of the second still pending, so it must wait in the queue while the second loads the
 prefetch register. The model checks every result in order, and each gap must give three. The
 new tb/queue_probe.sv is bound into group_seq and counts that arrival and an arrival with the
-prefetch full. The run fails if the probe is not bound or either count is zero. The probe
-file belongs to this case alone and stays out of the design's bench.
+prefetch full. The run fails if either count is zero, and under +queue_probe also if the probe
+is not bound; a flattened design, as the mutant runs read it, has no group_seq to bind into.
+The probe file belongs to this case alone and stays out of the design's bench.
 
 --- a/tb/opah_grp_tb.sv
 +++ b/tb/opah_grp_tb.sv
@@ -23,7 +24,7 @@ file belongs to this case alone and stays out of the design's bench.
  module opah_grp_tb;
  
    import grp_model_pkg::*;
-@@ -2061,6 +2068,72 @@
+@@ -2061,6 +2068,79 @@
    endtask
  
    // ==========================================================
@@ -72,10 +73,17 @@ file belongs to this case alone and stays out of the design's bench.
 +                        accepted - accepted_before, results_seen - results_before));
 +    end
 +
-+    // reach of the case, counted for the verdict and raised for the simulator's exit code
++    // Reach of the case, where the probe is bound. A flattened design (as the
++    // mutant runs read it) has no group_seq to bind into, so the probe is
++    // required only under +queue_probe, which the project's own run gives.
 +    if (!queue_probe_pkg::bound) begin
-+      error("no queue probe bound into group_seq");
-+      $error("no queue probe bound into group_seq");
++      if ($test$plusargs("queue_probe")) begin
++        error("no queue probe bound into group_seq");
++        $error("no queue probe bound into group_seq");
++      end
++      else begin
++        note("queue probe: not bound, reach not counted in this run");
++      end
 +    end
 +    else begin
 +      note($sformatf("queue probe: %0d arrivals with read data pending, %0d with the prefetch full",
@@ -96,7 +104,7 @@ file belongs to this case alone and stays out of the design's bench.
    // Run: core reset in mid-traffic
    // ==========================================================
  
-@@ -3274,6 +3347,7 @@
+@@ -3274,6 +3354,7 @@
        "reset_hs":    run_reset_hs();
        "solver":      run_solver();
        "revision":    run_revision();
