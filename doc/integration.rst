@@ -537,7 +537,9 @@ balanced again to A0's.
 The figures of the sign-off's power check at TT are given in the following
 table against the low-power block's. The power is an estimate, as every SRAM
 figure of the project. The kit has no Liberty view of the decap cells, so
-their leakage is not included.
+their leakage is not included. A circuit simulation of each decap size at TT
+puts it at about 0.73 uW for the 60,021 cells (the specification, section
+17.3), which does not change the figure.
 
 =========================  ==================  ==================
 Item                       Low-power block     Tapeout block

@@ -1217,8 +1217,8 @@ The gated RTL is proved equal to the release 1.1 RTL unit by unit, in
 functional mode (scan_en and scan_mode at 0), with every register clock gate
 taken as the load enable of its registers (``make a0_cg_proof`` for the
 tapeout block and ``make lp_reduced_cg_proof`` for the low-power block). A
-proof of the whole block at once ended without an answer in 25 minutes, so
-each module that the clock gating patch changes is proved against its
+proof of the whole block at once ended without an answer (the tool notes in
+tools/), so each module that the clock gating patch changes is proved against its
 release 1.1 version: the three SRAM wrappers, airtime_score, chan_store,
 gram_engine, group_seq, reg_if and ginv_solver. Each unit takes three proofs
 of the equivalence tool, and each must end equivalent:
@@ -1233,11 +1233,16 @@ gating     that netlist equals the gated unit's netlist register by
 candidate  the gated unit's netlist equals its RTL, from reset
 =========  =================================================================
 
-Together they show that from one reset the gated RTL behaves as the release
-1.1 RTL at every port of the unit. A fourth proof compares the release 1.1
-RTL with the gated netlist with the reset free after the first, and is
-reported but not required. It holds for the SRAM wrappers, airtime_score and
-reg_if. It fails for chan_store, gram_engine, group_seq and ginv_solver,
+The gating proof shows that the two netlists, once in the same state, stay
+in the same state and give the same outputs in every cycle without reset.
+After a reset the registers with a reset agree, and a register without one
+may differ, since the gated unit loads it during reset. Such a register sits
+behind a valid bit (section 2.2) and is not read before it is loaded again,
+so runs that start with one reset agree at the block's ports. This step is
+reasoning on the design, not a proof of the tool. A fourth proof compares
+the release 1.1 RTL with the gated netlist from reset, with the reset free
+after the first, and is reported but not required. It holds for the SRAM
+wrappers, airtime_score and reg_if. It fails for chan_store, gram_engine, group_seq and ginv_solver,
 whose gated registers without reset load their data input during a later
 reset, as section 2.2 allows. Such a register is an output of the unit, so
 the difference shows at the unit's port, and only the bench's reset runs

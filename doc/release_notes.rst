@@ -11,7 +11,112 @@ a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
 outline. Each release adds blocks and keeps those of the earlier releases as
 released, and ``make`` rebuilds them exactly. The newest release comes first.
 
-1. Release 1.5
+1. Release 1.5.1
+================
+
+Release 1.5.1 is commit e028d99, on which the release run ran, and the later
+commits change documents only. It changes no block: no RTL, layout or
+released figure changes, and the tapeout block's base-layer digest stays as
+committed. It closes three open items of the tapeout block and two faults in
+the documents.
+
+The clock gating of the low-power and tapeout blocks is proved against
+release 1.1 unit by unit (the specification, section 16.6), because a proof of
+the whole block at once gave no answer. Each of the nine modules that the
+clock gating patch changes passed its three proofs in both blocks: its
+release 1.1 netlist equals its RTL, the two netlists are equal register by
+register with the resets inactive and every clock gate taken as the load
+enable, and the gated netlist equals its RTL. No unit was left undecided.
+The SRAM clock pins are first checked to be gated by the macro's own chip
+enable and are then left out of the comparison, which rests on the macro
+property that an edge without chip enable writes nothing and holds the read
+data. A formal proof shows that property on each of the three macro models.
+The top holds only wiring, and a token comparison shows that it differs from
+release 1.1 by ten scan enable connections alone. The results of the release
+run are given in the following table, with the time of each unit in the
+tapeout block's proof.
+
+===============  ======  ======  ==============================  ========
+Unit             A0      LP      Reset free after the first      Time (s)
+===============  ======  ======  ==============================  ========
+sram_128x64      proved  proved  holds                                  4
+sram_256x34      proved  proved  holds                                  4
+sram_256x64      proved  proved  holds                                  5
+airtime_score    proved  proved  holds                                232
+chan_store       proved  proved  differs                                5
+gram_engine      proved  proved  differs                               21
+group_seq        proved  proved  differs                                6
+reg_if           proved  proved  holds                                  7
+ginv_solver      proved  proved  differs                               84
+Top (wiring)     equal   equal                                           
+===============  ======  ======  ==============================  ========
+
+The fourth column is reported only. Its proof fails for the four units whose
+gated registers without reset load their data input during a later reset and
+are outputs of the unit, so after a reset in mid-operation only the bench's
+reset runs cover them. The proof must fail on a copy of the gated RTL whose
+airtime product gate lacks its second pipeline step, and on a top with one
+chip enable swapped, and it does.
+
+The kit has no Liberty view of the decap cells, so their leakage was missing
+from the tapeout block's power. A circuit simulation of each size at TT with
+the kit's cell netlist and models, times the placed counts, puts it at
+1.04 uA or 0.73 uW for the 60,021 cells, so the block draws 57.18 mW plus
+0.73 uW (the specification, section 17.3, and the record Leakage of the
+tapeout block's decap cells).
+
+A functional review of the released function found no functional defect and
+two faults in the documents. The specification, section 2.2, now gives the
+reset rule for register gates and says that the SRAM gates follow chip enable
+(DR-51). The interface document, section 2.1, now states when a candidate
+bypasses the queue (DR-52). No bench run had met an empty queue with queue
+read data pending, and a copy of the RTL without that term of the bypass
+passed every run, so the tapeout block gains the bench case
++test=queue_pending as a second extra bench, which fails on that copy.
+
+The release run ran in a fresh clone at commit e028d99 with an empty build
+folder (the record Release 1.5.1). ``make signoff
+SIGNOFF_CONFIGS=opah_grp_lp_reduced_a0`` built the block from synthesis with
+its views, equal to the committed ones, and gave SIGNOFF PASS with 31
+passed, its record check 18 of 18, so the recorded figures held (setup
++24.4 ps at SS, hold +7.1 ps at FF, 57.18 mW). All 24 own checks passed, the
+gating proof, the macro proof and the queue case among them with their
+failing cases. ``make release`` on the same build gave SIGNOFF PASS, 31
+passed, record 18 of 18, and reproduced the base-layer digest (139,915
+instances, e82cb834...e815101). ``make lp_reduced_cg_proof`` then proved the
+low-power block's nine units and top, and ``make a0_decap_leakage`` gave the
+estimate above. CI passed at e028d99 (36 steps, 16 minutes).
+
+1.1 Open items of release 1.5.1
+-------------------------------
+
+tb/pending has no row. The following limits remain.
+
+- The gating proof holds from equal states with the resets inactive. That
+  runs from one reset agree rests on the rule that every register without
+  reset sits behind a valid bit (the specification, section 2.2), which is
+  reasoning, not a proof of the tool. After a reset in mid-operation,
+  chan_store, gram_engine, group_seq and ginv_solver differ at their ports,
+  and only the bench's reset runs cover the block there.
+- The proof synthesizes each unit itself, with RVT cells for area; the
+  block's own netlists are held to their RTL by the existing equivalence
+  checks. A proof of the whole block, from reset or register by register,
+  ended without an answer (the tool notes in tools/).
+- The top is compared as text, token for token, and not by the equivalence
+  tool, which requires a black box to have the same pins in both designs.
+- The macro property is proved on the bench's macro models. The macros'
+  Liberty and LEF views give no function, so a macro that broke the
+  property would not be caught by any check of the project.
+- The queue case runs as an extra bench, outside the release bars, like the
+  revision case. Its probe counts the arrivals only in ``make
+  a0_queue_bench``, since the sign-off's mutant runs read the design
+  flattened.
+- The decap estimate is at TT and 25 C only, without layout parasitics. The
+  same simulation of INVx1 reads 1.3 to 1.5 times below its Liberty leakage.
+- CI does not run the gating proof, which takes about 6 minutes for each
+  block, beyond CI's 20 minutes.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is commit f76c38d, on which the release run ran, and the later
@@ -76,7 +181,7 @@ reproduced the tapeout block's base-layer digest. The project's own checks
 passed on all eight final netlists (85 checks, each failing case failing as
 it must). tb/pending has no row.
 
-1.1 Open items of the tapeout block
+2.1 Open items of the tapeout block
 -----------------------------------
 
 tb/pending has no row. The following limits of the tapeout block remain.
@@ -105,7 +210,37 @@ tb/pending has no row. The following limits of the tapeout block remain.
   their tied inputs leave no unconstrained endpoint. A spare with an open
   input was seen to fail it in a scratch run.
 
-2. Release 1.4
+2.2 Verdicts of release 1.5 in the README
+------------------------------------------
+
+The README gave the following verdicts of release 1.5, which are kept here as
+they were.
+
+The verdicts come from the release 1.5 run, ``make release`` for each of
+the eight configurations in one clean checkout at commit f76c38d (the
+release notes, section 1, and the record Release 1.5). They are given in the
+following table.
+
+==========================  ======================================  ======================================
+Configuration               Whole sign-off (recording)              make release (f76c38d)
+==========================  ======================================  ======================================
+opah_grp                    recorded in release 1.2                 SIGNOFF PASS, 30 passed
+opah_grp_reduced            recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_eco                recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast               recorded in release 1.2                 SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       recorded in release 1.3 (2c54bdf)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced         SIGNOFF PASS, 30 passed (532c814)       SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced_a0      SIGNOFF PASS, 30 passed (16bb65a)       SIGNOFF PASS, 31 passed
+==========================  ======================================  ======================================
+
+The project's own checks passed on all eight final netlists (85 checks, each
+failing case failing as it must), and the release run reproduced the tapeout
+block's base-layer digest. The tapeout block is released
+only at SIGNOFF PASS with no row of its own in tb/pending, since a setup or
+power miss in its base layers could never be closed by a metal revision.
+
+3. Release 1.4
 ==============
 
 Release 1.4 is commit ee8eb62, on which the release run ran. Commit 3667b08
@@ -240,7 +375,7 @@ The summary of release 1.4 that the README gave until release 1.5, with
 the targets and results of all seven blocks side by side, follows unchanged
 in section 1.1, and the open items it listed at release 1.4 in section 1.2.
 
-2.1 Release 1.4
+3.1 Release 1.4
 ---------------
 
 Release 1.4 is commit ee8eb62. The low-power block was recorded by ``make
@@ -405,7 +540,7 @@ that added the block.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The seven blocks are signed off, and tb/pending, the project's one list of
@@ -498,7 +633,7 @@ written down here.
   the previous one, within the 256-cycle limit.
 
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit 30965f3, on which the release run ran and which holds
@@ -615,7 +750,7 @@ reduced outline, run FR1).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
@@ -712,7 +847,7 @@ the record The 1.12 GHz grade, run F1).
      - placed and final netlists equal to the patched RTL
      - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 8a8749a, which holds the figures recorded by the
@@ -784,7 +919,7 @@ targets below holds for the ECO blocks too, with the figures given here.
      - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
      - the same
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 0bbec88, which holds the figures recorded by the
