@@ -345,3 +345,8 @@ include a0.mk
 include cg_proof.mk
 include macro_check.mk
 include decap.mk
+
+# Registers without reset against the specification's table, and
+# the margins of the schedule guards after a core reset
+include noreset.mk
+include reset_margin.mk

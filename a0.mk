@@ -318,7 +318,9 @@ A0_OWN_CHECKS = a0_powerup_netlist:a0_powerup_netlist \
              a0_revision_netlist:a0_revision_netlist a0_revision_netlist_bad:a0_revision_netlist_bad \
              a0_cg_proof:a0_cg_proof a0_cg_proof_bad:a0_cg_proof_bad \
              macro_ce_proof:macro_ce_proof macro_ce_proof_bad:macro_ce_proof_bad \
-             a0_queue_bench:a0_queue_bench a0_queue_bench_bad:a0_queue_bench_bad
+             a0_queue_bench:a0_queue_bench a0_queue_bench_bad:a0_queue_bench_bad \
+             a0_noreset_table:a0_noreset_table a0_noreset_table_bad:a0_noreset_table_bad \
+             a0_reset_margin:a0_reset_margin a0_reset_margin_bad:a0_reset_margin_bad
 
 # --------------------------------------------------------------
 # Small layout picture

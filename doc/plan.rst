@@ -135,7 +135,8 @@ valid.
 Each reset must be held low for at least 4 cycles of its own clock. The
 functional registers need one edge of the synchronized reset, because every
 valid bit, state and pointer has a synchronous reset of its own and every
-register without one sits behind a valid bit. Two more edges are kept for the
+register without one is guarded as the table of registers without reset below
+gives. Two more edges are kept for the
 pass markers of the Gram engine, which are two registers behind the operand
 pass flag when GRAM_LANES is below 8 (at 8 lanes there is a single pass). The
 two synchronizer stages delay the reset by two edges but do not shorten it. A
@@ -143,6 +144,121 @@ pin edge inside a sampling window can take one edge off the reset, so a pin
 held low for N cycles gives the registers at least N - 1 edges of reset, and
 N = 4 gives three. The register port's far side is not covered by the reset
 length but by the master's rule below.
+
+A register without reset keeps or loads an arbitrary value during a reset,
+since every register clock gate is open then. After the release it is
+guarded in one of three ways. A valid bit or state that has a reset
+qualifies every read of it. The schedule loads it for the operation that
+reads it before the first read, with the margin in cycles after a core reset
+where it was measured. Or the value is forced to zero where it is read. A
+register with one of the last two guards can be read with no valid bit, so a
+change of the read schedule, of the quiet start or of the solver's phase
+counter must keep its margin. The SRAM macros keep their contents through a
+reset, and a unit takes their read data only in the cycle after its own read,
+or drops it, as rate_mapper does for unused users. The registers without
+reset of the block at GRAM_LANES = 8, and the guard of each group, are given
+in the following table, in which a name ending in * stands for every
+register that begins with it.
+
+==============  ======================================  ======================================================
+Unit            Registers                               Guard
+==============  ======================================  ======================================================
+reg_if          we_in, addr_in, wdata_in                Valid: loaded only while req_in is low and read by the
+                                                        core only at the start of an access (request_armed)
+reg_if          access_we, access_addr, access_wdata    Valid: state, loaded at the start of an access and
+                                                        read only outside IDLE
+group_seq       in_word                                 Valid: in_valid
+group_seq       pf_word                                 Valid: pf_valid
+group_seq       pf_invalid, pf_bytes, pf_backoff,       Valid: pf_valid and pf_step. Loaded in prefetch steps
+                pf_cap                                  0 to 4 and read from step 1 and at the start (step 5).
+                                                        Forced to zero at capture for unused users and for an
+                                                        invalid candidate
+group_seq       ctx_*                                   Valid: each start loads a slot before any read of it
+                                                        for that candidate, which needs pre or run here,
+                                                        s_valid, read_busy, mean_go or excess_valid in
+                                                        rate_mapper, m_valid in airtime_score and a_valid
+                                                        in best_tracker
+group_seq       rd_bank, rd_row, rd_vreg                Valid: rd_en
+group_seq       ent_idx, ent_i, ent_j, ent_zero,        Valid: ent_valid
+                ent_sb, ent_slot, ent_size
+chan_store      read_bank, read_vreg                    Valid: loaded with rd_en, read only while read_pending
+                                                        opens the staging register's gate
+chan_store      stage_data, stage_vreg                  Valid: stage_valid
+gram_engine     vector_reg                              Schedule: the bank reads of each subband load the
+                                                        vector registers of its users at least 2 cycles
+                                                        before the first entry that reads them (measured,
+                                                        first subband not forced after a core reset).
+                                                        Forced to zero: the entries of unused users and of
+                                                        an invalid candidate (ent_zero)
+gram_engine     operand_i_re, operand_i_im,             Valid: operand_valid, product_valid, half_valid. At
+                operand_j_re, operand_j_im,             8 lanes the entry sum has a single pass
+                operand_tag, product_rr, product_qq,
+                product_qr, product_rq, product_tag,
+                half_re, half_im, half_tag
+gram_engine     g_re, g_im, g_idx, g_sb, g_slot,        Valid: g_valid
+                g_size
+ginv_solver     in_*                                    Schedule: every matrix has all ten entries, idx 0
+                                                        to 9, and each register is loaded by one of them
+                                                        (in_singular restarts at idx 0) at least 1 cycle
+                                                        before the matrix first reads it
+ginv_solver     w_re, w_im, w_diag, root_reg,           Schedule: each is loaded in a phase of the matrix's
+                root_shift_reg, column_re, column_im,   own schedule before the matrix reads it, within 10
+                diag_short, xb*, xc*, yb*, yc*,         cycles and before the next matrix loads it again.
+                schur_log, log_diff, loss               After a core reset the free phase counter also
+                                                        reloads every phase group by edge 12, 8 cycles
+                                                        before the first entry can reach the solver (edge
+                                                        20, measured)
+ginv_solver     chain_sb, chain_slot, chain_size,       Valid: chain_valid, which shifts with the matrix
+                chain_log, chain_singular
+ginv_solver     s_sb, s_slot, s_singular, s_loss        Valid: s_valid. Forced to zero: s_loss of unused users
+                                                        and of a singular matrix
+ginv_invsqrt    *                                       Schedule: a pipeline without control, whose result
+                                                        the solver takes at a fixed offset after it selects
+                                                        the operands for the matrix
+ginv_scale      *                                       Schedule: as ginv_invsqrt
+ginv_diag       *                                       Schedule: as ginv_invsqrt
+ginv_update     *                                       Schedule: as ginv_invsqrt
+rate_mapper     subband, slot, loss, singular           Valid: s_valid, with singular restarting at subband 0
+rate_mapper     read_user, data_user, snr_rd_addr       Valid: read_busy, data_busy
+rate_mapper     sum                                     Forced to zero: subband 0 takes zero for the old sum,
+                                                        and the first solver result after a reset is subband
+                                                        0 of a candidate started after it. The sums of unused
+                                                        users are dropped by excess_live
+rate_mapper     excess, excess_live, excess_singular,   Valid: excess_valid
+                excess_slot
+rate_mapper     m_servable, m_mcs, m_singular, m_slot   Valid: m_valid
+airtime_score   a_slot, invalid, singular, last, tag,   Valid: loaded with m_valid and read under step1 to
+                live, rate, mcs_field                   step4 and a_valid
+airtime_score   product_low, product_high, symbols,     Valid: step1 to step4
+                served, pair_max, airtime
+airtime_score   divide_count, triple, score_zero,       Valid: step4 and divide_busy, and a_valid for the
+                numerator, remainder, quotient          result word
+result_buf      sch_res_data, spare_data                Valid: sch_res_valid, spare_valid
+chw_if          word_*                                  Valid: wr_pending
+txb_pipe        stage1_data, stage2_data                Valid: stage1_valid, stage2_valid
+reset_sync      stage2                                  Schedule: loads stage1 at every edge, so it holds the
+                                                        pin's level from edge 2 (the power-up rule below)
+sync_plain_2ff  stage1, stage2                          Schedule: the copy of the rst_reg_n pin in reg_if
+                                                        (u_sync_reg_reset), which holds the pin's level from
+                                                        its second edge (the power-up rule below)
+==============  ======================================  ======================================================
+
+``make a0_noreset_table`` lists every register of the tapeout RTL with
+whether it has a reset and fails if a register without reset is missing from
+the table or is in two rows, or if a row names a register that has a reset.
+``make a0_reset_margin`` measures the two margins marked measured in a short
+simulation of the tapeout block, after a core reset of an idle block, one in
+mid-operation and one with the result port stalled. In each, the candidate
+port is held valid across the release, so the first candidate is taken at
+edge 3 and its first Gram entry reaches the solver at edge 20. A core reset
+clears the user enables, so that candidate is invalid and every entry of it
+is forced to zero, and the vector registers' margin is that of the first
+subband with an entry that is not. The case fails if the solver's margin
+falls below 8 cycles, or if the Gram engine reads a vector register not
+loaded since the reset for an entry that is not forced to zero. Neither
+target proves a guard. The solver's schedule rows rest on the schedule that
+its RTL gives, which every bench run with traffic checks against the model,
+since the sixteen subbands of a candidate enter the solver back to back.
 
 The pin takes effect only at rising edges of its clock. With the clock stopped,
 the domain stays as it is, and its neighbour on each port, which runs on the
@@ -1236,10 +1352,14 @@ candidate  the gated unit's netlist equals its RTL, from reset
 The gating proof shows that the two netlists, once in the same state, stay
 in the same state and give the same outputs in every cycle without reset.
 After a reset the registers with a reset agree, and a register without one
-may differ, since the gated unit loads it during reset. Such a register sits
-behind a valid bit (section 2.2) and is not read before it is loaded again,
-so runs that start with one reset agree at the block's ports. This step is
-reasoning on the design, not a proof of the tool. A fourth proof compares
+may differ, since the gated unit loads it during reset. The table of
+registers without reset in section 2.2 gives the guard of each, a valid bit,
+a load by the schedule before the first read, or a value forced to zero, so
+no such register changes what the block's ports show, and runs that start
+with one reset agree there. This step is reasoning on the design, not a
+proof of the tool. ``make a0_noreset_table`` holds the table to the
+registers of the RTL and ``make a0_reset_margin`` measures its schedule
+margins, but neither proves a guard. A fourth proof compares
 the release 1.1 RTL with the gated netlist from reset, with the reset free
 after the first, and is reported but not required. It holds for the SRAM
 wrappers, airtime_score and reg_if. It fails for chan_store, gram_engine, group_seq and ginv_solver,
