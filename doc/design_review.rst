@@ -422,3 +422,32 @@ in the following table in the same form.
      - minor
      - Interface section 2.1 states the condition of the bypass: queue empty, prefetch register free and no queue read in flight.
      - Eleven of the thirteen bench runs of the tapeout block reach an arrival at an empty queue with the prefetch register full. None reached one with read data pending, and a copy of the RTL without that term passed every run, so the case +test=queue_pending (eco/queue_bench.patch, an extra bench of the tapeout block) reaches it from the ports, and make a0_queue_bench_bad shows that it fails on that copy.
+
+10. Review of release 1.5.1
+===========================
+
+A review of release 1.5.1 read the gating proof, the SRAM clock pin check,
+the macro chip-enable proof, the queue case, the decap estimate and the
+documents. The one step of the gating argument that is not proved, the claim
+that a register without reset is not read before it is loaded again after a
+reset, was then tested by reading chan_store, gram_engine, group_seq and
+ginv_solver with the units they feed, through the first cycle after a reset,
+a core reset alone, and a reset in mid-candidate, in mid-computation and with
+the result port stalled. No failing case was found, and one fault of the
+documents is listed in the following table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-53
+     - Specification sections 2.2 and 16.6 said that every register without reset sits behind a valid bit, as DR-21 had recorded. Several are guarded by the schedule instead: the Gram engine's vector registers are loaded by the subband's bank reads before their first entry, with the entries of unused users and invalid candidates forced to zero, and the solver's phase groups are loaded by the matrix's own schedule. A reader checking the design against section 2.2 finds registers that are read with no valid bit, and a later change of the read schedule, the quiet start or the solver's phase counter could break the argument of section 16.6 without breaking any stated rule.
+     - minor
+     - Section 2.2 states the rule as the design keeps it and gives a table of every register without reset of the block at GRAM_LANES = 8, a row per group, with its guard: a named valid bit, a load by the schedule with its margin to the first read after a core reset, or a named value forced to zero. Section 16.6 cites the table.
+     - make a0_noreset_table lists the registers of the tapeout RTL with their resets and fails on a register without reset that the table lacks or names twice, or on a row that names a register with a reset (make a0_noreset_table_bad: group_seq without the reset of rd_en, the table without its chw_if row, a row naming the solver's phase counter). make a0_reset_margin measures the two schedule margins after three core resets (eco/margin_bench.patch, an own bench of the tapeout block) and make a0_reset_margin_bad shows that it fails on a solver whose free phase counter starts at 10 and on a quiet start that skips the last bank read (the record Registers without reset).
+

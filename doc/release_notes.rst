@@ -93,11 +93,14 @@ estimate above. CI passed at e028d99 (36 steps, 16 minutes).
 tb/pending has no row. The following limits remain.
 
 - The gating proof holds from equal states with the resets inactive. That
-  runs from one reset agree rests on the rule that every register without
-  reset sits behind a valid bit (the specification, section 2.2), which is
-  reasoning, not a proof of the tool. After a reset in mid-operation,
-  chan_store, gram_engine, group_seq and ginv_solver differ at their ports,
-  and only the bench's reset runs cover the block there.
+  runs from one reset agree rests on the guard of each register without
+  reset, which the specification's table of registers without reset gives
+  (section 2.2). That is reasoning, not a proof of the tool: ``make
+  a0_noreset_table`` holds the table to the registers of the RTL, and ``make
+  a0_reset_margin`` measures its two schedule margins, but neither shows
+  that each guard holds. After a reset in mid-operation, chan_store,
+  gram_engine, group_seq and ginv_solver differ at their ports, and only the
+  bench's reset runs cover the block there.
 - The proof synthesizes each unit itself, with RVT cells for area; the
   block's own netlists are held to their RTL by the existing equivalence
   checks. A proof of the whole block, from reset or register by register,
