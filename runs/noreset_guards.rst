@@ -14,7 +14,8 @@ without reset of the tapeout block with its guard, and two targets hold the
 table to the RTL and measure its schedule margins. The figures below come
 from runs on the tapeout RTL as ``make a0_src`` builds it, at commit 163eca7,
 which adds the table and its check. No RTL, layout or configuration changed, so
-no sign-off was run.
+no sign-off was run. CI in a clean clone at commit 22f5f6b ran the four
+targets again and gave the same figures (40 of 40 steps passed).
 
 Listing and table
 -----------------
