@@ -60,14 +60,18 @@ best-group word of a batch right after the result word of its last
 candidate. The result buffer is a single-port memory, read into two holding
 registers, the port's output word and one spare, with a read latency of one
 cycle. A word is read in each cycle in which the buffer holds an unread word,
-no result word is written, and at most one of the output word, the spare and a
-read in flight is occupied, or the output word leaves in that cycle. With
+no word is written, and at most one of the output word, the spare and a read
+in flight is occupied, or the output word leaves in that cycle. With
 sch_res_ready held high the words held therefore leave at one word in each
-clk_core cycle, less one cycle for each result word written, and a word written
-into an empty buffer is offered in the third cycle after its write. After a
-stall the spare word follows the next transfer with no gap. A stalled result
-port fills the 256-word result buffer and then stops the engine. Queued
-candidates then wait, and none is lost.
+clk_core cycle, less one cycle for each word written (result and best-group
+words alike), and a word written into an empty buffer is offered in the third
+cycle after its write. After a stall the spare word follows the next transfer
+with no gap. The block holds at most 256 words, the output word and the spare
+included. A candidate starts only while at least two places are free, and it
+takes one place, or two with the last flag. A stalled result port therefore
+stops the engine with 255 words held, or with 256 when the last candidate to
+start had the last flag and found exactly two places free. STATUS then reads
+255 or 256 in bits 24:16. Queued candidates wait, and none is lost.
 
 2.2 Channel write
 -----------------
@@ -79,7 +83,8 @@ following table.
 addr[11]   Target             Fields
 =========  =================  =================================================================
 0          channel vector     bits 10:4 user, bits 3:0 subband; chw_data holds the vector
-1          SNR word           bits 10:4 user, bit 3 half h; chw_data[63:0] holds subbands 8h..8h+7
+1          SNR word           bits 10:4 user, bit 3 half h, bits 2:0 ignored; chw_data[63:0]
+                              holds subbands 8h..8h+7, chw_data[127:64] is ignored
 =========  =================  =================================================================
 
 The port holds one accepted word, which is written in the next cycle unless
@@ -123,8 +128,9 @@ Address        Name                  Access  Contents
                                              the active set; the acknowledge follows the copy.
                                              Reads 0.
 0x002          STATUS                R       bits 8:0 candidates accepted and not yet taken for
-                                             prefetch, bits 24:16 result words held in the
-                                             result buffer
+                                             prefetch, bits 24:16 words not yet taken by the
+                                             scheduler (at most 256), best-group words, the
+                                             port's output word and the spare included
 0x003          REVISION              R       tapeout block only: bits 7:4 base-layer revision
                                              (A = 0), bits 3:0 metal revision, bits 31:8
                                              read 0; A0 reads 0x00000000
@@ -168,8 +174,10 @@ or running candidate uses                   in the cycle of its read, so a candi
                                             user's vectors only while no queued candidate names it, or
                                             accepts such a mixed result.
 SNR write and an SNR read in one cycle      The read proceeds, the write waits (section 2.2).
-SNR write to a word that a running          The order is free, per subband as for vectors.
-candidate uses
+SNR write to a word that a queued or        A write accepted before the candidate starts in the Gram
+running candidate uses                      engine is always seen, because the mapper reads the word
+                                            only after the solver. For a running candidate the order
+                                            is free, per subband as for vectors.
 User table write and the prefetch read of   The order is free for the whole entry: the candidate uses
 the same entry                              either the old or the new entry, never a mix of halves.
                                             A write acknowledged before the candidate is accepted is

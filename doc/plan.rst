@@ -93,7 +93,10 @@ rst_core_n    candidate queue, pipeline, contexts, result buffer pointers,     c
               best-group tracker, user enables, thresholds (to their reset     memories
               values), held low word, core side of the register port
 rst_tx_n      both transmit stage valid bits                                   stage data, which follows its
-                                                                               input during the reset
+                                                                               input during the reset.
+                                                                               txb_out_data is free (any
+                                                                               value) while txb_out_valid
+                                                                               is low
 rst_reg_n     register-port acknowledge and the clk_reg side of the port       all core state
 ============  ===============================================================  ===========================
 
