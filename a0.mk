@@ -59,7 +59,7 @@ A0_ENV = NETLIST=$(A0_NETLIST) SYNTH_DIR=$(A0_SYNTH_DIR) FLOORPLAN_DIR=$(A0_FLOO
          SHIFT_SDC=$(A0_SHIFT_SDC) EAST_CUT_PCT=$(A0_EAST_CUT_PCT) \
          PLACE_DENSITY=$(A0_PLACE_DENSITY) SETUP_MARGIN_PS=$(A0_SETUP_MARGIN_PS) \
          HOLD_MARGIN_PS=$(A0_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS=$(A0_SRAM_LEAD_PS) \
-         SRAM_LEAD_REFERENCE=$(A0_LEAD_REFERENCE) SYNC_STAGES=8 \
+         SRAM_LEAD_REFERENCE=$(A0_LEAD_REFERENCE) SYNC_STAGES=10 \
          SPARE_STAGE=1 SPARE_TILE_UM=$(SPARE_TILE_UM) DECAP_STAGE=1
 
 .PHONY: a0 a0_src a0_synth a0_floorplan a0_place a0_cts a0_route a0_early a0_equiv a0_check a0_image a0_paths \
@@ -288,7 +288,7 @@ a0_scan_shift a0_scan_shift_bad a0_reset_sim a0_reset_sim_bad: \
 	$(MAKE) --no-print-directory $* $(A0_SIM)
 
 a0_chain_sync: $(A0_FINAL_DEF) $(A0_ROUTE_DIR)/chains.txt
-	python3 scripts/chain_sync_check.py $(A0_ROUTE_DIR)/chains.txt $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SYNC)
+	python3 scripts/chain_sync_check.py $(A0_ROUTE_DIR)/chains.txt $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
 a0_powerup_netlist: $(ECO_DESIGN) $(A0_FINAL_DEF) $(SIM_DIR)/cells.v
 	$(ECO_BENCH) --netlist $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(A0_DIR)/powerup expect_pass

@@ -7,12 +7,14 @@
 # clock pins are checked to be gated by their own chip enable and are
 # then left out of the comparison; the macro property that makes this
 # sound is proved on the macro models (macro_ce_proof). The top holds
-# only wiring, which is compared token for token.
+# only wiring, which is compared token for token. Both blocks carry
+# the register acknowledge patch under their clock gating, so the
+# golden is release 1.1 with that patch.
 
 CG_UNITS = sram_128x64 sram_256x34 sram_256x64 airtime_score chan_store gram_engine group_seq reg_if ginv_solver
 
 CG_CLOCK_reg_if        = clk_core clk_reg
-CG_RESETS_reg_if       = rst_core_n rst_reg_n rst_reg_pin_n
+CG_RESETS_reg_if       = rst_core_n rst_reg_n rst_reg_pin_n rst_core_pin_n
 CG_HELD_sram_128x64    = test_en
 CG_HELD_sram_256x34    = test_en
 CG_HELD_sram_256x64    = test_en
@@ -33,13 +35,13 @@ CG_BAD_UNIT = airtime_score
 
 .PHONY: a0_cg_proof a0_cg_proof_bad lp_reduced_cg_proof cg_units cg_unit
 
-a0_cg_proof: $(ECO_DESIGN) $(A0_DESIGN)
-	@$(MAKE) --no-print-directory cg_units CG_GOLDEN=$(ECO_DESIGN) CG_CANDIDATE=$(A0_DESIGN) CG_DIR=$(A0_CG_DIR) \
-	  CG_GOLDEN_TOP=$(ECO_SRC_DIR)/rtl/$(DESIGN_TOP).sv CG_CANDIDATE_TOP=$(A0_SRC_DIR)/rtl/$(DESIGN_TOP).sv
+a0_cg_proof: $(ACK_DESIGN) $(A0_DESIGN)
+	@$(MAKE) --no-print-directory cg_units CG_GOLDEN=$(ACK_DESIGN) CG_CANDIDATE=$(A0_DESIGN) CG_DIR=$(A0_CG_DIR) \
+	  CG_GOLDEN_TOP=$(ACK_SRC_DIR)/rtl/$(DESIGN_TOP).sv CG_CANDIDATE_TOP=$(A0_SRC_DIR)/rtl/$(DESIGN_TOP).sv
 
-lp_reduced_cg_proof: $(ECO_DESIGN) $(LP_DESIGN)
-	@$(MAKE) --no-print-directory cg_units CG_GOLDEN=$(ECO_DESIGN) CG_CANDIDATE=$(LP_DESIGN) CG_DIR=$(LP_CG_DIR) \
-	  CG_GOLDEN_TOP=$(ECO_SRC_DIR)/rtl/$(DESIGN_TOP).sv CG_CANDIDATE_TOP=$(LP_SRC_DIR)/rtl/$(DESIGN_TOP).sv
+lp_reduced_cg_proof: $(ACK_DESIGN) $(LP_DESIGN)
+	@$(MAKE) --no-print-directory cg_units CG_GOLDEN=$(ACK_DESIGN) CG_CANDIDATE=$(LP_DESIGN) CG_DIR=$(LP_CG_DIR) \
+	  CG_GOLDEN_TOP=$(ACK_SRC_DIR)/rtl/$(DESIGN_TOP).sv CG_CANDIDATE_TOP=$(LP_SRC_DIR)/rtl/$(DESIGN_TOP).sv
 
 # Each unit's proofs, one line each, then the top's wiring. A unit
 # fails unless its golden, gating and candidate proofs all end
@@ -65,7 +67,7 @@ cg_unit:
 
 # The airtime products' gate without the second pipeline step, and a
 # top with one chip enable swapped, must each fail
-a0_cg_proof_bad: $(ECO_DESIGN) $(A0_DESIGN)
+a0_cg_proof_bad: $(ACK_DESIGN) $(A0_DESIGN)
 	@rm -rf $(CG_BAD_DIR) && mkdir -p $(CG_BAD_DIR)
 	cp -r $(A0_SRC_DIR)/rtl $(CG_BAD_DIR)/rtl
 	sed -i 's/^  assign product_enable = m_valid | step1 | !rst_n;$$/  assign product_enable = m_valid | !rst_n;/' \
@@ -75,12 +77,12 @@ a0_cg_proof_bad: $(ECO_DESIGN) $(A0_DESIGN)
 	  if cmp -s $(A0_SRC_DIR)/rtl/$$file $(CG_BAD_DIR)/rtl/$$file; then \
 	    echo "a0_cg_proof_bad: no edit in $$file"; exit 1; fi; done
 	sed 's|"$(A0_SRC_DIR)/rtl/|"$(CG_BAD_DIR)/rtl/|' $(A0_DESIGN) > $(CG_BAD_DIR)/design.json
-	@status=0; $(call cg_run,$(CG_BAD_UNIT),$(ECO_DESIGN),$(CG_BAD_DIR)/design.json,$(CG_BAD_DIR)/$(CG_BAD_UNIT)) \
+	@status=0; $(call cg_run,$(CG_BAD_UNIT),$(ACK_DESIGN),$(CG_BAD_DIR)/design.json,$(CG_BAD_DIR)/$(CG_BAD_UNIT)) \
 	  > $(CG_BAD_DIR)/run.txt 2>&1 || status=$$?; grep -E "^$(CG_BAD_UNIT) |^cg_equiv" $(CG_BAD_DIR)/run.txt | cut -c1-150; \
 	if [ $$status -eq 0 ]; then echo "a0_cg_proof_bad: the dropped load condition was proved equal"; exit 1; \
 	elif [ $$status -ne 1 ]; then echo "a0_cg_proof_bad: no difference found (exit $$status)"; exit 1; \
 	elif ! grep -q "^$(CG_BAD_UNIT) gating: exit 1," $(CG_BAD_DIR)/run.txt; then \
 	  echo "a0_cg_proof_bad: failed, but not in the gating proof"; exit 1; fi
-	@if $(call cg_top,$(ECO_SRC_DIR)/rtl/$(DESIGN_TOP).sv,$(CG_BAD_DIR)/rtl/$(DESIGN_TOP).sv); then \
+	@if $(call cg_top,$(ACK_SRC_DIR)/rtl/$(DESIGN_TOP).sv,$(CG_BAD_DIR)/rtl/$(DESIGN_TOP).sv); then \
 	  echo "a0_cg_proof_bad: the swapped chip enable passed the top comparison"; exit 1; fi
 	@echo "a0_cg_proof_bad: both failed as they must"

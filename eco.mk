@@ -49,6 +49,28 @@ $(ECO_DESIGN): $(ECO_SRC_DIR)/inputs.sha256
 	python3 scripts/eco_design.py design.json $(ECO_SRC_DIR) $(ECO_BENCH_DIR) > $@
 
 # --------------------------------------------------------------
+# Release 1.1 RTL with the register acknowledge patch
+# --------------------------------------------------------------
+# The blocks built from the release 1.1 function take this copy;
+# the bench stays the release 1.1 one.
+ACK_PATCH      = eco/reg_ack.patch
+ACK_SRC_DIR    = $(BUILD)/ack_src
+ACK_DESIGN     = $(ACK_SRC_DIR)/design.json
+ACK_RTL_FILES  = $(addprefix $(ACK_SRC_DIR)/,$(RTL_FILES))
+ACK_SYNC       = $(ECO_SYNC) u_reg.u_sync_core_reset
+
+$(ACK_SRC_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(ECO_DESIGN) $(ACK_PATCH))
+
+$(ACK_DESIGN): $(ACK_SRC_DIR)/inputs.sha256
+	rm -rf $(ACK_SRC_DIR)/rtl
+	cp -r $(ECO_SRC_DIR)/rtl $(ACK_SRC_DIR)/
+	patch -d $(ACK_SRC_DIR) -p1 --no-backup-if-mismatch -s < $(ACK_PATCH)
+	sed 's|"$(ECO_SRC_DIR)/rtl/|"$(ACK_SRC_DIR)/rtl/|' $(ECO_DESIGN) > $@.new
+	@grep -q '"$(ACK_SRC_DIR)/rtl/' $@.new || { echo "ack_src: no RTL file moved"; exit 1; }
+	mv $@.new $@
+
+# --------------------------------------------------------------
 # Synthesis of the patched RTL with the release's script
 # --------------------------------------------------------------
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE

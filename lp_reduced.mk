@@ -1,10 +1,10 @@
 # ==============================================================
 # lp_reduced.mk   Low-power block for the reduced slot
 # ==============================================================
-# The ECO blocks' patched RTL with the clock gating patch on top,
-# synthesized at the base core period and laid out anew with the
-# reduced east edge by the base's stage scripts, in folders of its
-# own under $(BUILD)/lp_reduced.
+# The release 1.1 RTL with the register acknowledge and clock gating
+# patches on top, synthesized at the base core period and laid out
+# anew with the reduced east edge by the base's stage scripts, in
+# folders of its own under $(BUILD)/lp_reduced.
 
 LP_DIR             = $(BUILD)/lp_reduced
 LP_SRC_DIR         = $(BUILD)/lp_src
@@ -22,7 +22,7 @@ LP_SRAM_LEAD_PS     ?= $(SRAM_CLOCK_LEAD_PS)
 LP_LEAD_REFERENCE   ?= launchers
 
 LP_DESIGN          = $(LP_SRC_DIR)/design.json
-LP_RTL_FILES       = $(patsubst $(ECO_SRC_DIR)/%,$(LP_SRC_DIR)/%,$(ECO_RTL_FILES))
+LP_RTL_FILES       = $(patsubst $(ACK_SRC_DIR)/%,$(LP_SRC_DIR)/%,$(ACK_RTL_FILES))
 LP_SYNTH_DIR       = $(LP_DIR)/synth
 LP_FLOORPLAN_DIR   = $(LP_DIR)/floorplan
 LP_PLACE_DIR       = $(LP_DIR)/place
@@ -44,7 +44,7 @@ LP_ENV = NETLIST=$(LP_NETLIST) SYNTH_DIR=$(LP_SYNTH_DIR) FLOORPLAN_DIR=$(LP_FLOO
          SHIFT_SDC=$(LP_SHIFT_SDC) EAST_CUT_PCT=$(LP_EAST_CUT_PCT) \
          PLACE_DENSITY=$(LP_PLACE_DENSITY) SETUP_MARGIN_PS=$(LP_SETUP_MARGIN_PS) \
          HOLD_MARGIN_PS=$(LP_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS=$(LP_SRAM_LEAD_PS) \
-         SRAM_LEAD_REFERENCE=$(LP_LEAD_REFERENCE) SYNC_STAGES=8
+         SRAM_LEAD_REFERENCE=$(LP_LEAD_REFERENCE) SYNC_STAGES=10
 
 .PHONY: lp_reduced lp_reduced_src lp_reduced_synth lp_reduced_floorplan lp_reduced_place lp_reduced_cts \
         lp_reduced_route lp_reduced_early lp_reduced_equiv lp_reduced_check lp_reduced_image lp_reduced_paths \
@@ -64,14 +64,14 @@ lp_reduced_route: $(LP_ROUTE_DEF)
 # --------------------------------------------------------------
 # Patched sources
 # --------------------------------------------------------------
-$(LP_SRC_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(ECO_DESIGN) $(LP_PATCH))
+$(LP_SRC_DIR)/inputs.sha256: $(ACK_DESIGN) FORCE
+	$(call stamp,$(ACK_RTL_FILES) $(ACK_DESIGN) $(LP_PATCH))
 
 $(LP_DESIGN): $(LP_SRC_DIR)/inputs.sha256
 	rm -rf $(LP_SRC_DIR)/rtl
-	cp -r $(ECO_SRC_DIR)/rtl $(LP_SRC_DIR)/
+	cp -r $(ACK_SRC_DIR)/rtl $(LP_SRC_DIR)/
 	patch -d $(LP_SRC_DIR) -p1 --no-backup-if-mismatch -s < $(LP_PATCH)
-	sed 's|"$(ECO_SRC_DIR)/rtl/|"$(LP_SRC_DIR)/rtl/|' $(ECO_DESIGN) > $@.new
+	sed 's|"$(ACK_SRC_DIR)/rtl/|"$(LP_SRC_DIR)/rtl/|' $(ACK_DESIGN) > $@.new
 	@grep -q '"$(LP_SRC_DIR)/rtl/' $@.new || { echo "lp_reduced: no RTL file moved"; exit 1; }
 	mv $@.new $@
 
@@ -238,7 +238,7 @@ lp_reduced_scan_shift lp_reduced_scan_shift_bad lp_reduced_reset_sim lp_reduced_
 	$(MAKE) --no-print-directory $* $(LP_SIM)
 
 lp_reduced_chain_sync: $(LP_FINAL_DEF) $(LP_ROUTE_DIR)/chains.txt
-	python3 scripts/chain_sync_check.py $(LP_ROUTE_DIR)/chains.txt $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SYNC)
+	python3 scripts/chain_sync_check.py $(LP_ROUTE_DIR)/chains.txt $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
 lp_reduced_powerup_netlist: $(ECO_DESIGN) $(LP_FINAL_DEF) $(SIM_DIR)/cells.v
 	$(ECO_BENCH) --netlist $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(LP_DIR)/powerup expect_pass

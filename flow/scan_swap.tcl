@@ -7,13 +7,15 @@
 # synchronizer stages stay plain flops outside the chains, so that
 # they keep sampling the reset pins during shift; so do the two
 # stages that copy rst_reg_n into clk_core in the designs with the
-# request arming of release 1.1 (SYNC_STAGES = 8 there).
+# request arming of release 1.1 (SYNC_STAGES = 8 there), and the two
+# that copy rst_core_n into clk_reg in those with the register
+# acknowledge patch (SYNC_STAGES = 10).
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
-set kept_pattern {^(u_rst_(core|tx|reg)|u_reg\.u_sync_reg_reset)\.stage[12]}
+set kept_pattern {^(u_rst_(core|tx|reg)|u_reg\.u_sync_(reg|core)_reset)\.stage[12]}
 set kept_expected [expr {[info exists env(SYNC_STAGES)] ? $env(SYNC_STAGES) : 6}]
 
 set swapped 0
