@@ -1,11 +1,10 @@
 # ==============================================================
 # fast.mk   The 1.12 GHz grade of the base block (opah_grp_fast)
 # ==============================================================
-# The released RTL with the request arming of release 1.1 (the ECO
-# blocks' patched copy), synthesized at the grade's core period and
-# laid out anew on the base floorplan by the base's stage scripts,
-# in folders of its own under $(BUILD)/fast, with the settings below
-# in their environment.
+# The release 1.1 RTL with the register acknowledge patch (ack_src),
+# synthesized at the grade's core period and laid out anew on the
+# base floorplan by the base's stage scripts, in folders of its own
+# under $(BUILD)/fast, with the settings below in their environment.
 
 FAST_DIR           = $(BUILD)/fast
 FAST_PERIOD_NS     = 0.8928
@@ -45,7 +44,7 @@ FAST_ENV = NETLIST=$(FAST_NETLIST) SYNTH_DIR=$(FAST_SYNTH_DIR) FLOORPLAN_DIR=$(F
            FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) SYNTH_SDC=$(FAST_FUNC_SDC) \
            PLACE_DENSITY=$(FAST_PLACE_DENSITY) SETUP_MARGIN_PS=$(FAST_SETUP_MARGIN_PS) \
            HOLD_MARGIN_PS=$(FAST_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS=$(FAST_SRAM_LEAD_PS) \
-           SRAM_LEAD_REFERENCE=$(FAST_LEAD_REFERENCE) SYNC_STAGES=8 \
+           SRAM_LEAD_REFERENCE=$(FAST_LEAD_REFERENCE) SYNC_STAGES=10 \
            SYNTH_FLAVORS="$(FAST_SYNTH_FLAVORS)" SYNTH_EFFORT=$(FAST_SYNTH_EFFORT)
 
 .PHONY: fast fast_src fast_synth fast_floorplan fast_place fast_cts fast_route fast_early fast_equiv \
@@ -63,19 +62,19 @@ fast_route: $(FAST_ROUTE_DEF)
 # --------------------------------------------------------------
 # Design description at the grade's core period
 # --------------------------------------------------------------
-$(FAST_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+$(FAST_DESIGN): $(ACK_DESIGN) scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py $(ECO_DESIGN) clk_core $(FAST_PERIOD_NS) > $@.new
+	python3 scripts/grade_design.py $(ACK_DESIGN) clk_core $(FAST_PERIOD_NS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # --------------------------------------------------------------
 # Synthesis at 892.8 ps with the release's script and cell set
 # --------------------------------------------------------------
-$(FAST_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(FAST_SDC_FILES) tools/synth.tcl,$(FAST_SYNTH_FLAVORS) $(FAST_SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(FAST_SYNTH_DIR)/inputs.sha256: $(ACK_DESIGN) FORCE
+	$(call stamp,$(ACK_RTL_FILES) $(FAST_SDC_FILES) tools/synth.tcl,$(FAST_SYNTH_FLAVORS) $(FAST_SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(FAST_NETLIST): $(FAST_SYNTH_DIR)/inputs.sha256
-	$(FAST_ENV) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH_CMD) > $(FAST_SYNTH_DIR)/synth.log 2>&1 || \
+	$(FAST_ENV) RTL_FILES="$(ACK_RTL_FILES)" $(SYNTH_CMD) > $(FAST_SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(FAST_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(FAST_SYNTH_DIR)/results.rpt
 	python3 scripts/slvt_share.py $@ $(SLVT_LIMIT_PCT)
@@ -186,7 +185,7 @@ fast_scan_shift fast_scan_shift_bad fast_reset_sim fast_reset_sim_bad: fast_%: $
 	$(MAKE) --no-print-directory $* $(FAST_SIM)
 
 fast_chain_sync: $(FAST_FINAL_DEF) $(FAST_ROUTE_DIR)/chains.txt
-	python3 scripts/chain_sync_check.py $(FAST_ROUTE_DIR)/chains.txt $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SYNC)
+	python3 scripts/chain_sync_check.py $(FAST_ROUTE_DIR)/chains.txt $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
 fast_powerup_netlist: $(ECO_DESIGN) $(FAST_FINAL_DEF)
 	$(ECO_BENCH) --netlist $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(FAST_DIR)/powerup expect_pass

@@ -46,7 +46,7 @@ FRED_ENV = NETLIST=$(FRED_NETLIST) FLOORPLAN_DIR=$(FRED_FLOORPLAN_DIR) PLACE_DIR
            FUNC_SDC=$(FAST_FUNC_SDC) SHIFT_SDC=$(FAST_SHIFT_SDC) \
            PLACE_DENSITY=$(FRED_PLACE_DENSITY) SETUP_MARGIN_PS=$(FRED_SETUP_MARGIN_PS) \
            HOLD_MARGIN_PS=$(FRED_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS=$(FRED_SRAM_LEAD_PS) \
-           SRAM_LEAD_REFERENCE=$(FRED_LEAD_REFERENCE) SYNC_STAGES=8 \
+           SRAM_LEAD_REFERENCE=$(FRED_LEAD_REFERENCE) SYNC_STAGES=10 \
            SCAN_STITCH=0 FLOORPLAN_HOOK=$(RED_HOOK)
 
 .PHONY: fast_reduced fast_reduced_floorplan fast_reduced_place fast_reduced_cts fast_reduced_route \
@@ -225,7 +225,7 @@ fast_reduced_scan_shift fast_reduced_scan_shift_bad fast_reduced_reset_sim fast_
 	$(MAKE) --no-print-directory $* $(FRED_SIM)
 
 fast_reduced_chain_sync: $(FRED_FINAL_DEF) $(FRED_ROUTE_DIR)/chains.txt
-	python3 scripts/chain_sync_check.py $(FRED_ROUTE_DIR)/chains.txt $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SYNC)
+	python3 scripts/chain_sync_check.py $(FRED_ROUTE_DIR)/chains.txt $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
 fast_reduced_powerup_netlist: $(ECO_DESIGN) $(FRED_FINAL_DEF)
 	$(ECO_BENCH) --netlist $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(FRED_DIR)/powerup expect_pass

@@ -2,7 +2,8 @@
 # opah_grp_fast.toml   Sign-off configuration of the 1.12 GHz grade
 # ==============================================================
 # The base block's function of release 1.1 (the released RTL with
-# the register request arming) with clk_core at 892.8 ps, laid out
+# the register request arming) and the register acknowledge of
+# release 1.6, with clk_core at 892.8 ps, laid out
 # anew in the base outline with the base's pins. files.synth is the
 # grade's own netlist, synthesized at its period.
 
@@ -70,13 +71,13 @@ reason = "flip-flops are swapped to scan flip-flops and stitched into eight chai
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.req_in"]
+from   = ["u_reg.request_out"]
 reason = "four-phase request, registered in clk_reg, into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.done"]
-reason = "access done level from clk_core back into clk_reg"
+from   = ["u_reg.done", "u_reg.core_ready", "u_reg.engaged"]
+reason = "access done, core ready and core engaged levels from clk_core back into clk_reg"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,13 +87,19 @@ reason = "held from the rise of req_in until after its fall; captured after the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg.read_data"]
-reason = "held stable in clk_core while done is high; captured after the synchronized done"
+reason = "held stable in clk_core while done is high, also through a core reset; captured after the synchronized done"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_reg_n"]
 to     = ["u_reg.u_sync_reg_reset.*"]
 reason = "the rst_reg_n pin is copied into clk_core by two plain flip-flops without reset, whose output arms the synchronized register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+to     = ["u_reg.u_sync_core_reset.*"]
+reason = "the rst_core_n pin is copied into clk_reg by two plain flip-flops without reset, whose output holds back the register request while the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"

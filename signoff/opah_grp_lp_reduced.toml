@@ -1,8 +1,8 @@
 # ==============================================================
 # opah_grp_lp_reduced.toml   Low-power block for the reduced slot
 # ==============================================================
-# The release 1.1 function with SRAM and register clocks gated by
-# use, synthesized at 943.3 ps and laid out anew with the released
+# The release 1.1 function with the register acknowledge of release
+# 1.6 and SRAM and register clocks gated by use, synthesized at 943.3 ps and laid out anew with the released
 # reduced block's east edge. files.synth is the block's own
 # synthesized netlist; scan is inserted in the layout.
 
