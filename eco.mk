@@ -1,10 +1,15 @@
 # ==============================================================
-# eco.mk   Release 1.1 functional ECO on both routed blocks
+# eco.mk   The ECO blocks, release 1.1 function laid out anew
 # ==============================================================
-# The released RTL, bench and layouts stay as they are. The RTL and
-# bench patches in eco/ apply to copies in the build folder, the
-# patched RTL is synthesized with the release's script, and one
-# edit script changes each routed 1.0 database by instance name.
+# The released RTL and bench stay as they are. The RTL and bench
+# patches in eco/ apply to copies in the build folder: release 1.1
+# (eco_src) for the benches that judge it, and release 1.1 with the
+# register acknowledge (ack_src) for the blocks. That RTL is
+# synthesized once with the release's script at the base period and
+# laid out anew in the base outline (opah_grp_eco) and in the reduced
+# outline (opah_grp_reduced_eco) by the base's stage scripts. The
+# edit scripts of the release 1.1 ECO on the routed 1.0 databases
+# (flow/eco*.tcl) are no longer part of the build.
 
 ECO_SRC_DIR    = $(BUILD)/eco_src
 ECO_SYNTH_DIR  = $(BUILD)/eco_synth
@@ -14,16 +19,17 @@ ECO_RTL_FILES  = $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
 ECO_PATCHES    = eco/rtl.patch eco/bench.patch eco/powerup.patch
 ECO_BENCH_DIR  = $(ECO_SRC_DIR)/signoff
 ECO_SHIFT_SDC  = constraints/$(DESIGN_TOP)_eco_shift.sdc
-ECO_SCRIPTS    = $(addprefix flow/,corners.tcl checks.tcl eco.tcl eco_finish.tcl eco_cone.tcl stage_report.tcl)
+ECO_SDC_FILES  = $(FUNC_SDC) $(ECO_SHIFT_SDC) constraints/$(DESIGN_TOP)_crossings.sdc
 
 ECO_DIR        = $(BUILD)/eco
 RED_ECO_DIR    = $(BUILD)/reduced_eco
 ECO_CONFIG     = signoff/$(DESIGN_TOP)_eco.toml
 RED_ECO_CONFIG = signoff/$(DESIGN_TOP)_reduced_eco.toml
 
-.PHONY: eco eco_src eco_synth eco_base eco_reduced eco_chains eco_bench_release eco_bench_patched eco_bench_ci \
-        eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release eco_rerouted reduced_eco_rerouted eco_rerouted_bad \
-        eco_finish_bad eco_checks reduced_eco_checks eco_chain_sync reduced_eco_chain_sync eco_chain_sync_bad
+.PHONY: eco eco_src eco_synth eco_base eco_reduced eco_bench_release eco_bench_patched eco_bench_ci \
+        eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release \
+        eco_checks reduced_eco_checks eco_chain_sync reduced_eco_chain_sync eco_chain_sync_bad \
+        reduced_eco_pins reduced_eco_abstract reduced_eco_abstract_bad
 
 eco: eco_base eco_reduced
 eco_src: $(ECO_DESIGN)
@@ -71,36 +77,69 @@ $(ACK_DESIGN): $(ACK_SRC_DIR)/inputs.sha256
 	mv $@.new $@
 
 # --------------------------------------------------------------
-# Synthesis of the patched RTL with the release's script
+# Synthesis of the blocks' RTL with the release's script
 # --------------------------------------------------------------
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_FLAVORS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ACK_DESIGN) FORCE
+	$(call stamp,$(ACK_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_FLAVORS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH_CMD) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ACK_RTL_FILES)" $(SYNTH_CMD) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/results.rpt
 
 # --------------------------------------------------------------
-# Edit, routing and outputs of one block
+# Layout of one block: DIR, EAST_CUT_PCT
 # --------------------------------------------------------------
-# eco_layout ECO_FOLDER START_ROUTE_FOLDER
-define eco_layout
-$(1)/route/inputs.sha256: FORCE
-	$$(call stamp,$(2)/$(DESIGN_TOP).odb $(2)/$(DESIGN_TOP).spef $(SDC_FILES) $(ECO_SHIFT_SDC) $(ECO_SCRIPTS),\
-	  $(CLOCK_RC_LAYER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+# The base's stage scripts in folders of the block's own, with new
+# chains stitched from its own placement.
+eco_env = NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) FLOORPLAN_DIR=$(1)/floorplan \
+          PLACE_DIR=$(1)/place CTS_DIR=$(1)/cts ROUTE_DIR=$(1)/route SHIFT_SDC=$(ECO_SHIFT_SDC) \
+          EAST_CUT_PCT=$(2) SYNC_STAGES=10
 
-$(1)/route/$(DESIGN_TOP).def: $(2)/$(DESIGN_TOP).def $(1)/route/inputs.sha256
-	ECO_START_DB=$(2)/$(DESIGN_TOP).odb ECO_START_SPEF=$(2)/$(DESIGN_TOP).spef ECO_DIR=$(1)/route \
-	  $$(LAYOUT_CMD) $(1)/route/eco.log flow/eco.tcl > /dev/null 2>&1 || \
-	  { grep -E "Error|ERROR" $(1)/route/eco.log | tail -20; exit 1; }
-	@grep "^eco:" $(1)/route/eco.log
-	ECO_DIR=$(1)/route SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	  $$(LAYOUT_CMD) $(1)/route/finish.log flow/eco_finish.tcl > /dev/null 2>&1 || \
-	  { grep -E "^eco:|Error|ERROR" $(1)/route/finish.log | tail -20; exit 1; }
-	@if grep -E "$$(SDC_FAULTS)" $(1)/route/finish.log; then echo "eco: a constraint matched nothing"; exit 1; fi
-	@grep "^eco:" $(1)/route/finish.log
-	@cat $(1)/route/route.txt
+define eco_layout
+$(1)/floorplan/inputs.sha256: FORCE
+	$$(call stamp,$(ECO_NETLIST) $$(FLOORPLAN_SCRIPTS),$$(CELL_AREA_UM2) $$(CORE_UTIL_PCT) $$(CORE_ASPECT) \
+	  $(2) $$(EAST_CLEAR_PCT) $$(PIN_CHANNEL_UM) $$(PAIR_GAP_UM) $$(SNR_IN_ROW_MIN_UM) $$(MACRO_HALO_UM) \
+	  $$(CHANNEL_ROWS_UM) $$(TAP_DISTANCE_UM) $$(PDN_M5_PITCH_UM) $$(PDN_M6_PITCH_UM) $$(PDN_M7_WIDTH_UM) \
+	  $$(PDN_M7_PITCH_UM) $$(PDN_M7_OFFSET_UM) 10)
+
+$(1)/floorplan/$(DESIGN_TOP).odb: $(ECO_NETLIST) $(1)/floorplan/inputs.sha256
+	$(call eco_env,$(1),$(2)) $$(LAYOUT_CMD) $(1)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(1)/floorplan/floorplan.log | tail -20; exit 1; }
+	@cat $(1)/floorplan/floorplan.txt
+
+$(1)/place/inputs.sha256: FORCE
+	$$(call stamp,$(1)/floorplan/$(DESIGN_TOP).odb $$(ECO_SDC_FILES) $$(PLACE_SCRIPTS),\
+	  $$(PLACE_DENSITY) $$(TXB_STRIP_UM) $$(SCAN_CHAINS) 1 $$(MAX_FANOUT) $$(SETUP_MARGIN_PS) \
+	  $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS))
+
+$(1)/place/$(DESIGN_TOP).def: $(1)/floorplan/$(DESIGN_TOP).odb $(1)/place/inputs.sha256
+	$(call eco_env,$(1),$(2)) $$(LAYOUT_CMD) $(1)/place/place.log flow/place.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(1)/place/place.log | tail -20; exit 1; }
+	@if grep -E "$$(SDC_FAULTS)" $(1)/place/place.log; then echo "eco place: a constraint matched nothing"; exit 1; fi
+	@cat $(1)/place/place.txt
+	python3 scripts/slvt_share.py $(1)/place/$(DESIGN_TOP).v $$(SLVT_LIMIT_PCT)
+
+$(1)/cts/inputs.sha256: FORCE
+	$$(call stamp,$(1)/place/$(DESIGN_TOP).def $$(ECO_SDC_FILES) $$(CTS_SCRIPTS),$$(CLOCK_RC_LAYER) $$(TRUNK_BUFFER) \
+	  $$(CTS_MAX_SKEW_PS) $$(SRAM_CLOCK_LEAD_PS) $$(SRAM_CLOCK_BUFFER) $$(PORT_BUFFER) \
+	  $$(HOLD_MARGIN_PS) $$(SETUP_MARGIN_PS) $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS) $$(MAX_FANOUT) $$(CHANNEL_ROWS_UM))
+
+$(1)/cts/$(DESIGN_TOP).odb: $(1)/place/$(DESIGN_TOP).def $(1)/cts/inputs.sha256
+	$(call eco_env,$(1),$(2)) $$(LAYOUT_CMD) $(1)/cts/cts.log flow/cts.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(1)/cts/cts.log | tail -20; exit 1; }
+	@if grep -E "$$(SDC_FAULTS)" $(1)/cts/cts.log; then echo "eco cts: a constraint matched nothing"; exit 1; fi
+	@cat $(1)/cts/cts.txt $(1)/cts/sram_clocks.txt
+
+$(1)/route/inputs.sha256: FORCE
+	$$(call stamp,$(1)/cts/$(DESIGN_TOP).odb $$(ECO_SDC_FILES) $$(ROUTE_SCRIPTS),$$(CLOCK_RC_LAYER) $$(HOLD_MARGIN_PS) \
+	  $$(SETUP_MARGIN_PS) $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS) $$(MAX_FANOUT))
+
+$(1)/route/$(DESIGN_TOP).def: $(1)/cts/$(DESIGN_TOP).odb $(1)/route/inputs.sha256
+	$(call eco_env,$(1),$(2)) $$(LAYOUT_CMD) $(1)/route/route.log flow/route.tcl > /dev/null 2>&1 || \
+	  { grep -E "Error|ERROR" $(1)/route/route.log | tail -20; exit 1; }
+	@if grep -E "$$(SDC_FAULTS)" $(1)/route/route.log; then echo "eco route: a constraint matched nothing"; exit 1; fi
+	@cat $(1)/route/global.txt $(1)/route/route.txt
 
 $(1)/final/$(DESIGN_TOP).def: $(1)/route/$(DESIGN_TOP).def
 	@mkdir -p $$(@D)
@@ -118,27 +157,26 @@ $(1)/route/chains.txt: $(1)/route/$(DESIGN_TOP).def flow/scan_chains.tcl scripts
 	  { grep -E "Error|ERROR" $(1)/route/chains.log | tail -20; exit 1; }
 endef
 
-$(eval $(call eco_layout,$(ECO_DIR),$(ROUTE_DIR)))
-$(eval $(call eco_layout,$(RED_ECO_DIR),$(RED_ROUTE_DIR)))
+$(eval $(call eco_layout,$(ECO_DIR),$(EAST_CUT_PCT)))
+$(eval $(call eco_layout,$(RED_ECO_DIR),$(RED_EAST_CUT_PCT)))
 
-eco_base: $(ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_NETLIST)
-eco_reduced: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_NETLIST)
+# The frozen comparisons read the released blocks' layouts
+eco_base: $(ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_NETLIST) $(ACK_DESIGN) $(FINAL_DEF)
+eco_reduced: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_NETLIST) $(ACK_DESIGN) $(RED_FINAL_DEF)
 
-# Every chain of both ECO blocks equals the 1.0 block's
-eco_chains: $(ECO_DIR)/route/chains.txt $(RED_ECO_DIR)/route/chains.txt $(RED_ROUTE_DIR)/chains.txt
-	python3 scripts/compare_chains.py $(BASE_CHAINS) $(ECO_DIR)/route/chains.txt
-	python3 scripts/compare_chains.py $(RED_ROUTE_DIR)/chains.txt $(RED_ECO_DIR)/route/chains.txt
+# East pins against the released reduced block, and the abstract
+reduced_eco_pins: $(RED_FINAL_DEF) $(RED_ECO_DIR)/final/$(DESIGN_TOP).def
+	python3 scripts/east_pins.py $(RED_FINAL_DEF) $(RED_ECO_DIR)/final/$(DESIGN_TOP).def
 
-# Read with the release's shift constraints, the new first stage
-# has a hold check from its asynchronous pin, which misses: the
-# check of the changed nets must stop the stage.
-eco_finish_bad: $(ECO_DIR)/route/$(DESIGN_TOP).def
-	@mkdir -p $(ECO_DIR)/finish_bad
-	cp $(ECO_DIR)/route/route.odb $(ECO_DIR)/route/changed_nets.txt $(ECO_DIR)/finish_bad/
-	@if ECO_DIR=$(ECO_DIR)/finish_bad SHIFT_SDC=$(SHIFT_SDC) \
-	    $(LAYOUT_CMD) $(ECO_DIR)/finish_bad/finish.log flow/eco_finish.tcl > /dev/null 2>&1; \
-	  then echo "eco_finish_bad: the missed hold passed"; exit 1; \
-	  else grep -m 3 "^eco:" $(ECO_DIR)/finish_bad/finish.log; echo "eco_finish_bad: failed as it must"; fi
+reduced_eco_abstract:
+	@if $(call ABSTRACT_SAME,views/$(DESIGN_TOP)_reduced_eco.lef,views/$(DESIGN_TOP)_reduced.lef); \
+	  then echo "reduced_eco_abstract: equal to the released reduced block's beyond the first line"; \
+	  else echo "reduced_eco_abstract: differs from the released reduced block's"; exit 1; fi
+
+reduced_eco_abstract_bad:
+	@if $(call ABSTRACT_SAME,views/$(DESIGN_TOP)_eco.lef,views/$(DESIGN_TOP)_reduced.lef); \
+	  then echo "reduced_eco_abstract_bad: the base outline's abstract passed"; exit 1; \
+	  else echo "reduced_eco_abstract_bad: failed as it must"; fi
 
 # --------------------------------------------------------------
 # Power-up cases on the released and the patched RTL
@@ -162,25 +200,6 @@ reduced_eco_signoff_%: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds $(ECO_NETLIST)
 	$(SIGN_TOOL) run $(RED_ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only $* --out $(RED_ECO_DIR)/signoff_$*
 
 # --------------------------------------------------------------
-# Rerouted nets, all on or next to the changed ones
-# --------------------------------------------------------------
-eco_rerouted: $(ECO_DIR)/final/$(DESIGN_TOP).def $(FINAL_DEF)
-	python3 scripts/rerouted_nets.py $(FINAL_DEF) $(ECO_DIR)/final/$(DESIGN_TOP).def $(ECO_DIR)/route/changed_nets.txt
-
-reduced_eco_rerouted: $(RED_ECO_DIR)/final/$(DESIGN_TOP).def $(RED_FINAL_DEF)
-	python3 scripts/rerouted_nets.py $(RED_FINAL_DEF) $(RED_ECO_DIR)/final/$(DESIGN_TOP).def \
-	  $(RED_ECO_DIR)/route/changed_nets.txt
-
-# The reduced block against the base, with one changed net, has
-# thousands of nets routed elsewhere: the comparison must fail.
-eco_rerouted_bad: $(RED_FINAL_DEF) $(FINAL_DEF)
-	@mkdir -p $(ECO_DIR)
-	@if python3 scripts/rerouted_nets.py $(FINAL_DEF) $(RED_FINAL_DEF) tests/cases/changed_nets_bad.txt \
-	    > $(ECO_DIR)/rerouted_bad.log 2>&1; then echo "eco_rerouted_bad: the other layout passed"; exit 1; \
-	  elif grep "lie further than" $(ECO_DIR)/rerouted_bad.log; then echo "eco_rerouted_bad: failed as it must"; \
-	  else tail -3 $(ECO_DIR)/rerouted_bad.log; echo "eco_rerouted_bad: failed for another reason"; exit 1; fi
-
-# --------------------------------------------------------------
 # Netlist simulations and layout checks of the ECO blocks
 # --------------------------------------------------------------
 ECO_SIM     = SIM_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v SIM_CHAINS=$(ECO_DIR)/route/chains.txt \
@@ -198,11 +217,11 @@ reduced_eco_scan_shift reduced_eco_scan_shift_bad reduced_eco_reset_sim reduced_
 	$(MAKE) --no-print-directory $* $(RED_ECO_SIM)
 
 eco_chain_sync: $(ECO_DIR)/final/$(DESIGN_TOP).def $(ECO_DIR)/route/chains.txt
-	python3 scripts/chain_sync_check.py $(ECO_DIR)/route/chains.txt $(ECO_DIR)/final/$(DESIGN_TOP).v $(ECO_SYNC)
+	python3 scripts/chain_sync_check.py $(ECO_DIR)/route/chains.txt $(ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_SYNC)
 
 reduced_eco_chain_sync: $(RED_ECO_DIR)/final/$(DESIGN_TOP).def $(RED_ECO_DIR)/route/chains.txt
 	python3 scripts/chain_sync_check.py $(RED_ECO_DIR)/route/chains.txt $(RED_ECO_DIR)/final/$(DESIGN_TOP).v \
-	  $(ECO_SYNC)
+	  $(ACK_SYNC)
 
 # The 1.0 netlist lacks the new stages: the check must fail.
 eco_chain_sync_bad: $(FINAL_DEF)
@@ -236,17 +255,17 @@ ECO_OWN_CHECKS = eco_bench_release:eco_bench_release eco_bench_patched:eco_bench
              eco_powerup_netlist:eco_powerup_netlist \
              eco_scan_shift:eco_scan_shift eco_scan_shift_bad:eco_scan_shift_bad \
              eco_reset_sim:eco_reset_sim eco_reset_sim_bad:eco_reset_sim_bad \
-             eco_chain_sync:eco_chain_sync eco_chain_sync_bad:eco_chain_sync_bad eco_chains:eco_chains \
-             eco_rerouted:eco_rerouted eco_rerouted_bad:eco_rerouted_bad eco_finish_bad:eco_finish_bad \
+             eco_chain_sync:eco_chain_sync eco_chain_sync_bad:eco_chain_sync_bad \
              eco_checks:eco_checks
 RED_ECO_OWN_CHECKS = reduced_eco_powerup_netlist:reduced_eco_powerup_netlist \
              reduced_eco_scan_shift:reduced_eco_scan_shift reduced_eco_scan_shift_bad:reduced_eco_scan_shift_bad \
              reduced_eco_reset_sim:reduced_eco_reset_sim reduced_eco_reset_sim_bad:reduced_eco_reset_sim_bad \
-             reduced_eco_chain_sync:reduced_eco_chain_sync reduced_eco_rerouted:reduced_eco_rerouted \
+             reduced_eco_chain_sync:reduced_eco_chain_sync reduced_eco_pins:reduced_eco_pins \
+             reduced_eco_abstract:reduced_eco_abstract reduced_eco_abstract_bad:reduced_eco_abstract_bad \
              reduced_eco_checks:reduced_eco_checks
 
-# The sign-off bench on the patched RTL, as CI runs it
-eco_bench_ci: $(ECO_DESIGN)
+# The sign-off bench on the blocks' RTL, as CI runs it
+eco_bench_ci: $(ACK_DESIGN)
 	$(SIGN_TOOL) run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(ECO_DIR)/signoff_bench_ci
 

@@ -1,11 +1,13 @@
 # ==============================================================
 # opah_grp_eco.toml   Sign-off configuration of the base ECO block
 # ==============================================================
-# The base 1.0 layout with the register request armed by the
-# rst_reg_n pin. files.synth is the patched RTL's netlist.
+# The release 1.1 function with the register acknowledge of release
+# 1.6, synthesized at 943.3 ps and laid out anew in the base outline
+# with the base's pins. files.synth is the ECO blocks' synthesized
+# netlist; scan is inserted in the layout.
 
 include = "signoff/opah_grp.limits.toml"
-design  = "$build/eco_src/design.json"
+design  = "$build/ack_src/design.json"
 
 [vars]
 build = "build"
@@ -16,14 +18,13 @@ def   = "$build/eco/final/opah_grp.def"
 gds   = "$build/eco/final/opah_grp.gds"
 
 # --------------------------------------------------------------
-# Frozen against the routed 1.0 block
+# Frozen against the routed released base block
 # --------------------------------------------------------------
 
 [frozen]
 start  = "$build/final/opah_grp.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg.u_sync_reg_reset.stage1$_DFF_P_", "u_reg.u_sync_reg_reset.stage2$_DFF_P_"]
-reason = "the two flip-flops that copy rst_reg_n into clk_core are the sinks that the ECO adds to the request flop's clock leaf; the gate on the request is new logic on filler sites, and no start cell moves"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the block takes the base slot: the released base block's die and core and every pin at its coordinates and layer; its cells and clock trees are laid out anew from its own netlist"
 
 # --------------------------------------------------------------
 # Modes
@@ -69,13 +70,13 @@ reason = "flip-flops are swapped to scan flip-flops and stitched into eight chai
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.req_in"]
+from   = ["u_reg.request_out"]
 reason = "four-phase request, registered in clk_reg, into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.done"]
-reason = "access done level from clk_core back into clk_reg"
+from   = ["u_reg.done", "u_reg.core_ready", "u_reg.engaged"]
+reason = "access done, core ready and core engaged levels from clk_core back into clk_reg"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,13 +86,19 @@ reason = "held from the rise of req_in until after its fall; captured after the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg.read_data"]
-reason = "held stable in clk_core while done is high; captured after the synchronized done"
+reason = "held stable in clk_core while done is high, also through a core reset; captured after the synchronized done"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_reg_n"]
 to     = ["u_reg.u_sync_reg_reset.*"]
 reason = "the rst_reg_n pin is copied into clk_core by two plain flip-flops without reset, whose output arms the synchronized register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+to     = ["u_reg.u_sync_core_reset.*"]
+reason = "the rst_core_n pin is copied into clk_reg by two plain flip-flops without reset, whose output holds back the register request while the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
