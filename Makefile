@@ -53,7 +53,7 @@ define stamp
 endef
 
 .PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt check_constraints_bad \
-        cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff release \
+        cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff own_checks release \
         clean FORCE
 
 all: place early image check
@@ -296,6 +296,13 @@ signoff:
 	$(foreach config,$(SIGNOFF_CONFIGS),bash scripts/own_checks.sh $(CHECKS_$(config)) || status=1;) \
 	exit $$status
 
+# The own checks of the picked configurations alone, on blocks that
+# are built already
+own_checks:
+	@status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),bash scripts/own_checks.sh $(CHECKS_$(config)) || status=1;) \
+	exit $$status
+
 # The release bars of the picked configurations on the blocks that
 # the whole sign-off judged. The tapeout block must also reproduce
 # its committed base-layer digest.
@@ -350,3 +357,7 @@ include decap.mk
 # the margins of the schedule guards after a core reset
 include noreset.mk
 include reset_margin.mk
+
+# Register acknowledge cases on the mended RTL and on the releases
+# without the mend
+include reg_ack.mk
