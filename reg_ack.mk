@@ -66,8 +66,11 @@ reg_ack_bench: $(REG_ACK_BENCH_DIR)/tb/opah_grp_tb.sv $(REG_ACK_CELLS) $(LP_DESI
 # at rst_core_n core cycle 5 of the THRESH_SHADOW[5] read, where
 # reg_ack falls while reg_req is high, and its rst_core_n trials fail
 # between core cycles 5 and 37. Its rst_reg_n and both-resets trials
-# pass on all three. Release 1.1 fails as 1.0 does, since its change
-# only holds the request off until the clk_reg side has been reset.
+# pass on all three. The busy-core run first fails at 4178.1 ns, where
+# the read that follows the 4-cycle rst_reg_n is acknowledged by the
+# done of the unfinished COMMIT before the core has performed it.
+# Release 1.1 fails as 1.0 does, since its change only holds the
+# request off until the clk_reg side has been reset.
 reg_ack_bench_bad: $(REG_ACK_BENCH_DIR)/tb/opah_grp_tb.sv $(REG_ACK_CELLS) $(ECO_DESIGN) \
   $(REG_ACK_OLD_A0_DIR)/rtl/reg_if.sv
 	@status=0; \

@@ -1,16 +1,24 @@
-Bench: register acknowledge cases, selected by +test=reg_late_core_read, reg_late_core_write and
-reg_core_reset_sweep. The first two run clk_reg from 0.4 ns with rst_reg_n low for 7 cycles and
-clk_core from 137.1 ns at 931 ps with rst_core_n low for its first 6 cycles, with u_reg.done
-deposited high, and raise the first access (a read of THRESH_SHADOW[2] or a write of 0x8D5 to
-THRESH_SHADOW[8]) in the first clk_reg cycle after both resets; every register is read back at the
-end. The sweep puts a 4-cycle rst_core_n, rst_reg_n or both at every core cycle from the rise of
-reg_req to 16 cycles past the fall of reg_ack (at least 64) of a threshold read, a threshold
-write, a COMMIT with candidates running, a USER_HIGH write and a user table read, and follows each
-reset with an access in the first clk_reg cycle after it. A watch on the port and on the state
-and access registers of u_reg checks every access, and each failure is an $error line beginning
-REG_ACK FAIL with the trial, the access and what was seen. The runs reach inside the design, so
-they stay out of the sign-off bench and out of GATE_SIM builds. The patch applies after
-eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touch.
+Bench: register acknowledge cases, selected by +test=reg_late_core_read, reg_late_core_write,
+reg_core_reset_sweep and reg_reg_reset_busy. The first two run clk_reg from 0.4 ns with rst_reg_n
+low for 7 cycles and clk_core from 137.1 ns at 931 ps with rst_core_n low for its first 6 cycles,
+with u_reg.done deposited high, and raise the first access (a read of THRESH_SHADOW[2] or a write
+of 0x8D5 to THRESH_SHADOW[8]) in the first clk_reg cycle after both resets; every register is read
+back at the end. The sweep puts a 4-cycle rst_core_n, rst_reg_n or both at every core cycle from
+the rise of reg_req to 16 cycles past the fall of reg_ack (at least 64) of a threshold read, a
+threshold write, a COMMIT with candidates running, a USER_HIGH write and a user table read, and
+follows each reset with an access in the first clk_reg cycle after it. reg_reg_reset_busy puts a
+4-cycle and an 8-cycle rst_reg_n on a COMMIT that the core holds in COMMIT_WAIT while candidates
+run, and follows it in the first clk_reg cycle after the reset with a read of THRESH_SHADOW[2] or
+a write of THRESH_SHADOW[8] and its read-back, then repeats the COMMIT. At 1.06 GHz no access
+keeps the core out of IDLE for more than a few cycles, so clk_core runs at 200 ns around the
+COMMIT. The core must still be out of IDLE when the reset ends and when a request raised after
+it could reach the core, and a trial that misses this prints a REG_ACK SETUP error line. A watch
+on the port and on the state and access registers of u_reg checks every access, and each failure
+is an $error line beginning REG_ACK FAIL with the trial, the access and what was seen. An access
+that rst_reg_n took from the master may still be finished by the core once after the next
+request has risen. The runs reach inside the design, so they stay out of the sign-off bench and
+out of GATE_SIM builds. The patch applies after eco/bench.patch, with or without
+eco/powerup.patch, whose lines it does not touch.
 
 --- a/tb/opah_grp_tb.sv
 +++ b/tb/opah_grp_tb.sv
@@ -27,7 +35,7 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
      #0.05;
      rst_core_n = 1'b0;
      rst_tx_n   = 1'b0;
-@@ -2777,6 +2783,725 @@
+@@ -2777,6 +2783,943 @@
      wait_drained(3000);
    endtask
  
@@ -54,7 +62,9 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
 +  string        watch_trial     = "power-up";
 +  string        master_label    = "";
 +  port_access_t access_now;
++  port_access_t access_dropped;
 +  bit           any_request     = 1'b0;
++  bit           any_dropped     = 1'b0;
 +  bit           access_open     = 1'b0;
 +  string        last_performed  = "nothing";
 +  int           ack_faults      = 0;
@@ -145,6 +155,14 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
 +        else
 +          access_now.performs++;
 +      end
++      else if (any_dropped && we === access_dropped.we && addr === access_dropped.addr &&
++               (!we || wdata === access_dropped.wdata)) begin
++        access_dropped.performs++;
++        if (access_dropped.performs > 1)
++          ack_fault("performed more than once", access_place(access_dropped),
++                    $sformatf(" (%0d times, the last while %s was %s)", access_dropped.performs,
++                              access_now.label, access_open ? "outstanding" : "the last one"));
++      end
 +      else begin
 +        ack_fault("performed an access other than the request", access_place(access_now),
 +                  $sformatf(" (%s, while this request was %s)", name, access_open ? "outstanding" : "the last one"));
@@ -181,6 +199,11 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
 +      // new request
 +      if (reg_req === 1'b1 && req_before !== 1'b1) begin
 +        close_access();
++        // The core can still finish an access that rst_reg_n took from the master after the
++        // next request has risen. It is held here, so that it may be performed once at most.
++        any_dropped = any_request && access_now.met_reg && access_now.acks == 0;
++        if (any_dropped)
++          access_dropped = access_now;
 +        access_now.we       = reg_we;
 +        access_now.addr     = reg_addr;
 +        access_now.wdata    = reg_wdata;
@@ -748,20 +771,224 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
 +    check_summary();
 +    note($sformatf("%s: %0d trials, %0d register-port failures", test_name, trial_count, ack_faults));
 +  endtask
++
++  // ----------------------------------------------------------
++  // rst_reg_n while the core still works on an access
++  // ----------------------------------------------------------
++
++  // At 1.06 GHz no access keeps the core out of IDLE for more than a few core cycles, far less
++  // than a 4-cycle rst_reg_n, so clk_core runs at 200 ns around the meeting COMMIT.
++  real busy_core_period = 200.0;
++
++  localparam logic [2:0] REG_IDLE        = 3'd0;
++  localparam logic [2:0] REG_EXECUTE     = 3'd1;
++  localparam logic [2:0] REG_COMMIT_WAIT = 3'd4;
++
++  string reg_state_name [8] = '{"IDLE", "EXECUTE", "TABLE_ACCESS", "TABLE_DATA", "COMMIT_WAIT", "DONE",
++                                "state 6", "state 7"};
++  bit    busy_reached   = 1'b0;
++  string busy_state     = "";
++  int    busy_trials    = 0;
++  int    busy_confirmed = 0;
++
++  // A trial that does not reach its setup fails in either lineage, on a line of its own
++  function automatic void setup_fault(string what);
++    errors++;
++    $display("ERROR %0.3f ns: REG_ACK SETUP %s: %s: %s", $realtime, test_name, watch_trial, what);
++  endfunction
++
++  function automatic string core_state();
++    if ($isunknown(dut.u_reg.state))
++      return "unknown";
++    return reg_state_name[dut.u_reg.state];
++  endfunction
++
++  // rst_reg_n for cycles clk_reg cycles from just after the core edge that enters COMMIT_WAIT
++  task automatic busy_reset(int cycles);
++    int edges;
++
++    busy_reached = 1'b0;
++    edges = 0;
++    do begin
++      @(negedge clk_core);
++      edges++;
++    end while (dut.u_reg.state !== REG_EXECUTE && edges < 100);
++    if (dut.u_reg.state !== REG_EXECUTE) begin
++      setup_fault($sformatf("the core did not take the COMMIT within %0d core cycles", edges));
++      return;
++    end
++    @(posedge clk_core);
++    #0.05;
++    if (dut.u_reg.state !== REG_COMMIT_WAIT) begin
++      setup_fault($sformatf("the core went from EXECUTE to %s, not COMMIT_WAIT", core_state()));
++      return;
++    end
++
++    clear_of_edges();
++    rst_reg_n = 1'b0;
++    #(reg_period * cycles);
++    clear_of_edges();
++    rst_reg_n = 1'b1;
++    busy_state = core_state();
++    if (dut.u_reg.state === REG_IDLE)
++      setup_fault("the core was back in IDLE when rst_reg_n ended");
++    else
++      busy_reached = 1'b1;
++  endtask
++
++  // Without the engaged guard, a request raised at once after the reset goes to the core at
++  // clk_reg edge 5 of the release and is taken at the core's second edge after it. The core must
++  // still be out of IDLE then, which is checked one clk_reg edge later to keep a margin.
++  task automatic busy_watch(realtime reset_end);
++    realtime wait_end;
++
++    if (!busy_reached)
++      return;
++    wait_end = reset_end;
++    fork
++      begin
++        repeat (6)
++          @(posedge clk_reg);
++        @(posedge clk_core);
++        @(negedge clk_core);
++        if (dut.u_reg.state === REG_IDLE) begin
++          busy_reached = 1'b0;
++          setup_fault("the core was back in IDLE before a request raised after the reset could reach it");
++        end
++      end
++      // state before each edge, so wait_end is the edge that leaves COMMIT_WAIT
++      begin
++        @(posedge clk_core);
++        while (dut.u_reg.state === REG_COMMIT_WAIT) begin
++          wait_end = $realtime;
++          @(posedge clk_core);
++        end
++      end
++    join
++    if (busy_reached) begin
++      busy_confirmed++;
++      note($sformatf("%s: core in %s when rst_reg_n ended, COMMIT_WAIT left %0.1f clk_reg cycles after it",
++                     watch_trial, busy_state, (wait_end - reset_end) / reg_period));
++    end
++  endtask
++
++  task automatic busy_trial(int cycles, bit write_follow);
++    thresholds_t commit_set;
++    logic [31:0] value;
++    logic [31:0] follow_data;
++    bit          acked;
++    int          set;
++    int          results_before;
++    int          saved_limit;
++    real         saved_period;
++    realtime     reset_end;
++
++    trial_count++;
++    busy_trials++;
++    watch_trial = $sformatf("%0d-cycle rst_reg_n over a COMMIT, %s follow-up", cycles,
++                            write_follow ? "write" : "read");
++
++    // known values, and the core's read data left on another register
++    checked_write(12'h012, 32'h200 + 32'(trial_count), "preparation write of THRESH_SHADOW[2]");
++    checked_write(12'h018, 32'h300 + 32'(trial_count), "preparation write of THRESH_SHADOW[8]");
++    checked_read(12'h000, "preparation read of ID");
++
++    // candidates running
++    results_before = results_seen;
++    for (int i = 0; i < 24; i++)
++      cand_fifo.push_back(stim.make_cand(stim.rnd_range(0, 2), 0, 15, i == 23));
++    for (int wait_cycles = 0; wait_cycles < 4000 && results_seen == results_before; wait_cycles++)
++      @(posedge clk_core);
++    if (results_seen == results_before)
++      setup_fault("no result within 4000 core cycles of the candidates");
++
++    // meeting COMMIT on a slow clk_core, with rst_reg_n
++    saved_period   = core_period;
++    saved_limit    = ack_wait_limit;
++    core_period    = busy_core_period;
++    ack_wait_limit = 2000;
++    wait_core(2);
++    note($sformatf("%s: COMMIT with %0d candidates outstanding", watch_trial, items.size()));
++    commit_set = shadow_model;
++    thr_sets.push_back('{commit_set, $realtime, never});
++    set = thr_sets.size() - 1;
++    fork
++      master_access(1'b1, 12'h001, 32'h1, "meeting COMMIT", 1'b0, acked, value);
++      busy_reset(cycles);
++    join
++    reset_end = $realtime;
++    if (acked) begin
++      active_model      = commit_set;
++      thr_sets[set].ack = master_ack;
++    end
++
++    // follow-up in the first clk_reg cycle after the reset
++    follow_data = 32'h8C0 + 32'(trial_count);
++    fork
++      busy_watch(reset_end);
++      if (write_follow)
++        checked_write(12'h018, follow_data, "follow-up write of THRESH_SHADOW[8]");
++      else
++        checked_read(12'h012, "follow-up read of THRESH_SHADOW[2]");
++    join
++    if (master_rise - reset_end > reg_period)
++      setup_fault($sformatf("follow-up raised %0.3f ns after rst_reg_n ended", master_rise - reset_end));
++    core_period    = saved_period;
++    ack_wait_limit = saved_limit;
++    wait_core(4);
++
++    // read-back, then the COMMIT again, since rst_reg_n met it
++    if (write_follow)
++      checked_read(12'h018, "read-back of THRESH_SHADOW[8] after the follow-up write");
++    checked_read(12'h012, "read-back of THRESH_SHADOW[2]");
++    thr_sets.push_back('{shadow_model, $realtime, never});
++    set = thr_sets.size() - 1;
++    master_access(1'b1, 12'h001, 32'h1, "COMMIT repeated after rst_reg_n", 1'b0, acked, value);
++    if (acked) begin
++      active_model      = shadow_model;
++      thr_sets[set].ack = master_ack;
++    end
++    checked_read(12'h022, "read-back of THRESH_ACTIVE[2]");
++    checked_read(12'h028, "read-back of THRESH_ACTIVE[8]");
++    wait_drained(6000);
++  endtask
++
++  task automatic run_reg_reg_reset_busy();
++    int cycles [2] = '{4, 8};
++
++    ack_watch   = 1'b1;
++    watch_trial = "loading users";
++    load_users(0, 16);
++    reg_lock_get();
++    res_mode = RES_READY;
++
++    foreach (cycles[i]) begin
++      busy_trial(cycles[i], 1'b0);
++      busy_trial(cycles[i], 1'b1);
++    end
++    watch_trial = "rst_reg_n over a busy core";
++    readback_all("at the end");
++    reg_lock = 1'b0;
++    close_access();
++    check_summary();
++    note($sformatf("%s: %0d trials, %0d with the core busy past the reset, %0d register-port failures",
++                   test_name, busy_trials, busy_confirmed, ack_faults));
++  endtask
 +`endif
 +
    // ==========================================================
    // Run: result port rate
    // ==========================================================
-@@ -3207,6 +3932,7 @@
+@@ -3207,6 +4150,8 @@
        "solver":   limit_ns = 150000.0;
        "resport":  limit_ns = 150000.0;
        "reset_hs": limit_ns = 150000.0;
 +      "reg_core_reset_sweep": limit_ns = 4000000.0;
++      "reg_reg_reset_busy":   limit_ns = 200000.0;
        default:    limit_ns = 80000.0;
      endcase
      fork
-@@ -3231,6 +3957,11 @@
+@@ -3231,6 +4176,12 @@
        "resport":     run_resport();
        "reset_start": run_reset_start();
        "mixed":       run_mixed();
@@ -769,6 +996,7 @@ eco/bench.patch, with or without eco/powerup.patch, whose lines it does not touc
 +      "reg_late_core_read":   run_reg_late_core(1'b0);
 +      "reg_late_core_write":  run_reg_late_core(1'b1);
 +      "reg_core_reset_sweep": run_reg_core_reset_sweep();
++      "reg_reg_reset_busy":   run_reg_reg_reset_busy();
 +`endif
        "chanwrite":   run_chanwrite();
        "regport":     run_regport();

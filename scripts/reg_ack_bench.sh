@@ -10,7 +10,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 SIM_CMD=${NETLIST_SIM:-$(sed -n 's/^NETLIST_SIM *= *//p' "$root/tools/verify.mk")}
 RUN_SECONDS=${RUN_SECONDS:-600}
-TESTS=(reg_late_core_read reg_late_core_write reg_core_reset_sweep)
+TESTS=(reg_late_core_read reg_late_core_write reg_core_reset_sweep reg_reg_reset_busy)
 
 usage="usage: reg_ack_bench.sh RTL_DIR TB_DIR OUT_DIR expect_pass|expect_fail"
 [ $# -eq 4 ] || { echo "$usage" >&2; exit 2; }
@@ -31,7 +31,7 @@ esac
 [ -n "$SIM_CMD" ] || abort "no simulator command in tools/verify.mk"
 command -v ${SIM_CMD%% *} > /dev/null || abort "${SIM_CMD%% *} not found"
 [ -d "$rtl" ] || abort "no RTL folder $rtl"
-grep -q '"reg_core_reset_sweep"' "$tb/opah_grp_tb.sv" 2> /dev/null \
+grep -q '"reg_reg_reset_busy"' "$tb/opah_grp_tb.sv" 2> /dev/null \
   || abort "$tb/opah_grp_tb.sv is missing or has no register acknowledge runs"
 mkdir -p "$out" || abort "cannot write $out"
 out=$(cd "$out" && pwd)
@@ -80,7 +80,8 @@ fi
 # A run passes with exit 0, BENCH PASS, no error line and its own
 # closing note of no port failures. It fails when the bench reports
 # the failure at its end. A watchdog end, a time-out or anything else
-# is a crash.
+# is a crash. A trial that misses its setup prints a REG_ACK SETUP
+# line, and the run then counts as not as expected on either RTL.
 status=0
 for test in "${TESTS[@]}"; do
   log=$out/$test.log
@@ -91,6 +92,7 @@ for test in "${TESTS[@]}"; do
 
   errors=$(grep -c -E "^ERROR|^CHECK FAIL|Assertion failed" "$log")
   port_errors=$(grep -c "REG_ACK FAIL" "$log")
+  setup_misses=$(grep -c "REG_ACK SETUP" "$log")
   ended=$(grep -c -E "^SUMMARY $test:" "$log")
   if grep -q "^ERROR watchdog" "$log"; then
     verdict=CRASH
@@ -117,7 +119,11 @@ for test in "${TESTS[@]}"; do
   first_port=$(sed -n 's/^.*REG_ACK FAIL \([0-9.]*\) ns.*$/\1/p' "$log" | head -1)
   first_other=$(grep -v "REG_ACK FAIL" "$log" | grep -E "^ERROR|^CHECK FAIL|Assertion failed" | head -1 \
                 | sed -n -e 's/^ERROR \([0-9.]*\) ns:.*$/\1/p' -e 's/^CHECK FAIL \([0-9.]*\)[ a-z]*:.*$/\1/p' -e 't' -e 's/.*/0/p')
-  if [ "$expect" = expect_fail ] && [ "$verdict" != FAIL ]; then
+  if [ "$setup_misses" -gt 0 ]; then
+    echo "$test: a trial missed its setup:"
+    grep -m 1 "REG_ACK SETUP" "$log" | sed 's/^.*REG_ACK SETUP /  /'
+    [ "$status" -eq 2 ] || status=1
+  elif [ "$expect" = expect_fail ] && [ "$verdict" != FAIL ]; then
     echo "$test: passed, but must fail on $rtl"
     [ "$status" -eq 2 ] || status=1
   elif [ "$expect" = expect_fail ] && [ "$port_errors" -eq 0 ]; then
