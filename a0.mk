@@ -290,8 +290,8 @@ a0_scan_shift a0_scan_shift_bad a0_reset_sim a0_reset_sim_bad: \
 a0_chain_sync: $(A0_FINAL_DEF) $(A0_ROUTE_DIR)/chains.txt
 	python3 scripts/chain_sync_check.py $(A0_ROUTE_DIR)/chains.txt $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
-a0_powerup_netlist: $(ECO_DESIGN) $(A0_FINAL_DEF) $(SIM_DIR)/cells.v
-	$(ECO_BENCH) --netlist $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(A0_DIR)/powerup expect_pass
+a0_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(A0_FINAL_DEF) $(SIM_DIR)/cells.v
+	$(ECO_BENCH) --netlist $(A0_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(A0_DIR)/powerup expect_pass
 
 # --------------------------------------------------------------
 # SRAM gating from the sign-off's per-instance power

@@ -28,6 +28,7 @@ RED_ECO_CONFIG = signoff/$(DESIGN_TOP)_reduced_eco.toml
 
 .PHONY: eco eco_src eco_synth eco_base eco_reduced eco_bench_release eco_bench_patched eco_bench_ci \
         eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release \
+        ack_bench_patched \
         eco_checks reduced_eco_checks eco_chain_sync reduced_eco_chain_sync eco_chain_sync_bad \
         reduced_eco_pins reduced_eco_abstract reduced_eco_abstract_bad
 
@@ -75,6 +76,27 @@ $(ACK_DESIGN): $(ACK_SRC_DIR)/inputs.sha256
 	sed 's|"$(ECO_SRC_DIR)/rtl/|"$(ACK_SRC_DIR)/rtl/|' $(ECO_DESIGN) > $@.new
 	@grep -q '"$(ACK_SRC_DIR)/rtl/' $@.new || { echo "ack_src: no RTL file moved"; exit 1; }
 	mv $@.new $@
+
+# --------------------------------------------------------------
+# Power-up bench of the blocks with the register acknowledge
+# --------------------------------------------------------------
+# The release 1.1 power-up runs deposit the held request into req_in,
+# which no longer reaches the core in these blocks, so this bench
+# deposits it into request_out as well.
+ACK_BENCH_DIR     = $(BUILD)/ack_bench
+ACK_BENCH_TB      = $(ACK_BENCH_DIR)/tb
+ACK_BENCH_PATCHES = eco/bench.patch eco/powerup.patch eco/powerup_ack.patch
+
+$(ACK_BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(wildcard tb/*.sv tb/models/*.sv) $(ACK_BENCH_PATCHES))
+
+$(ACK_BENCH_TB)/opah_grp_tb.sv: $(ACK_BENCH_DIR)/inputs.sha256
+	rm -rf $(ACK_BENCH_TB)
+	cp -r tb $(ACK_BENCH_DIR)/
+	for file in $(ACK_BENCH_PATCHES); do \
+	  patch -d $(ACK_BENCH_DIR) -p1 --no-backup-if-mismatch -s < $$file || exit 1; \
+	done
+	@touch $@
 
 # --------------------------------------------------------------
 # Synthesis of the blocks' RTL with the release's script
@@ -181,7 +203,8 @@ reduced_eco_abstract_bad:
 # --------------------------------------------------------------
 # Power-up cases on the released and the patched RTL
 # --------------------------------------------------------------
-# Both cases must fail on the 1.0 RTL and pass on the patched one.
+# Both cases must fail on the 1.0 RTL and pass on the patched one,
+# and pass on the RTL with the register acknowledge in its own bench.
 ECO_BENCH = bash scripts/eco_bench.sh
 
 eco_bench_release: $(ECO_DESIGN)
@@ -189,6 +212,9 @@ eco_bench_release: $(ECO_DESIGN)
 
 eco_bench_patched: $(ECO_DESIGN)
 	$(ECO_BENCH) $(ECO_SRC_DIR)/rtl $(ECO_SRC_DIR)/tb $(ECO_SRC_DIR)/bench_patched expect_pass
+
+ack_bench_patched: $(ACK_DESIGN) $(ACK_BENCH_TB)/opah_grp_tb.sv
+	$(ECO_BENCH) $(ACK_SRC_DIR)/rtl $(ACK_BENCH_TB) $(ACK_BENCH_DIR)/bench_patched expect_pass
 
 # --------------------------------------------------------------
 # Sign-off of the ECO blocks, by group
@@ -272,13 +298,13 @@ eco_bench_ci: $(ACK_DESIGN)
 # --------------------------------------------------------------
 # Power-up cases on the netlists
 # --------------------------------------------------------------
-# Both cases must pass on each ECO netlist and fail on each 1.0
-# netlist.
-eco_powerup_netlist: $(ECO_DESIGN) $(ECO_DIR)/final/$(DESIGN_TOP).def
-	$(ECO_BENCH) --netlist $(ECO_DIR)/final/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(ECO_DIR)/powerup expect_pass
+# Both cases must pass on each ECO netlist, in the bench of the
+# register acknowledge, and fail on each 1.0 netlist.
+eco_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(ECO_DIR)/final/$(DESIGN_TOP).def
+	$(ECO_BENCH) --netlist $(ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(ECO_DIR)/powerup expect_pass
 
-reduced_eco_powerup_netlist: $(ECO_DESIGN) $(RED_ECO_DIR)/final/$(DESIGN_TOP).def
-	$(ECO_BENCH) --netlist $(RED_ECO_DIR)/final/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(RED_ECO_DIR)/powerup expect_pass
+reduced_eco_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(RED_ECO_DIR)/final/$(DESIGN_TOP).def
+	$(ECO_BENCH) --netlist $(RED_ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(RED_ECO_DIR)/powerup expect_pass
 
 eco_powerup_netlist_release: $(ECO_DESIGN) $(FINAL_DEF) $(RED_FINAL_DEF)
 	$(ECO_BENCH) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(ECO_DIR)/powerup_release expect_fail

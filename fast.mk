@@ -187,8 +187,8 @@ fast_scan_shift fast_scan_shift_bad fast_reset_sim fast_reset_sim_bad: fast_%: $
 fast_chain_sync: $(FAST_FINAL_DEF) $(FAST_ROUTE_DIR)/chains.txt
 	python3 scripts/chain_sync_check.py $(FAST_ROUTE_DIR)/chains.txt $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
-fast_powerup_netlist: $(ECO_DESIGN) $(FAST_FINAL_DEF)
-	$(ECO_BENCH) --netlist $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(FAST_DIR)/powerup expect_pass
+fast_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(FAST_FINAL_DEF)
+	$(ECO_BENCH) --netlist $(FAST_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(FAST_DIR)/powerup expect_pass
 
 fast_checks: $(FAST_FINAL_GDS)
 	CHECK_DB=$(FAST_ROUTE_DIR)/$(DESIGN_TOP).odb CHECK_OUT=$(FAST_ROUTE_DIR)/clock_skew.txt FUNC_SDC=$(FAST_FUNC_SDC) \

@@ -227,8 +227,8 @@ fast_reduced_scan_shift fast_reduced_scan_shift_bad fast_reduced_reset_sim fast_
 fast_reduced_chain_sync: $(FRED_FINAL_DEF) $(FRED_ROUTE_DIR)/chains.txt
 	python3 scripts/chain_sync_check.py $(FRED_ROUTE_DIR)/chains.txt $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
-fast_reduced_powerup_netlist: $(ECO_DESIGN) $(FRED_FINAL_DEF)
-	$(ECO_BENCH) --netlist $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(FRED_DIR)/powerup expect_pass
+fast_reduced_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(FRED_FINAL_DEF)
+	$(ECO_BENCH) --netlist $(FRED_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(FRED_DIR)/powerup expect_pass
 
 FRED_OWN_CHECKS = fast_reduced_powerup_netlist:fast_reduced_powerup_netlist \
              fast_reduced_scan_shift:fast_reduced_scan_shift fast_reduced_scan_shift_bad:fast_reduced_scan_shift_bad \

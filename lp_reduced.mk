@@ -240,8 +240,8 @@ lp_reduced_scan_shift lp_reduced_scan_shift_bad lp_reduced_reset_sim lp_reduced_
 lp_reduced_chain_sync: $(LP_FINAL_DEF) $(LP_ROUTE_DIR)/chains.txt
 	python3 scripts/chain_sync_check.py $(LP_ROUTE_DIR)/chains.txt $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_SYNC)
 
-lp_reduced_powerup_netlist: $(ECO_DESIGN) $(LP_FINAL_DEF) $(SIM_DIR)/cells.v
-	$(ECO_BENCH) --netlist $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(LP_DIR)/powerup expect_pass
+lp_reduced_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(LP_FINAL_DEF) $(SIM_DIR)/cells.v
+	$(ECO_BENCH) --netlist $(LP_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(LP_DIR)/powerup expect_pass
 
 # --------------------------------------------------------------
 # SRAM gating from the sign-off's per-instance power

@@ -125,7 +125,7 @@ chain_sync_bad:
 # sign-off stand in for the low-power block's same steps.
 CI_STEPS = bench_ci place equiv early check check_bad check_constraints_bad \
            scan_shift scan_shift_bad scan_shift_stage_bad reset_sim reset_sim_bad reset_sim_pin_bad \
-           chain_sync chain_sync_bad eco_bench_ci eco_bench_release eco_bench_patched eco_arming_release \
+           chain_sync chain_sync_bad eco_bench_ci eco_bench_release eco_bench_patched ack_bench_patched eco_arming_release \
            fast_bench_ci fast_place fast_check fast_equiv fast_early fast_reduced_abstract fast_reduced_abstract_bad \
            lp_reduced_abstract lp_reduced_abstract_bad \
            a0_bench_ci a0_place a0_check a0_check_bad a0_equiv a0_early a0_abstract a0_abstract_bad \
