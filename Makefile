@@ -361,3 +361,6 @@ include reset_margin.mk
 # Register acknowledge cases on the mended RTL and on the releases
 # without the mend
 include reg_ack.mk
+
+# Tests of mutants that the sign-off bench leaves alive
+include mutant_cases.mk

@@ -82,10 +82,19 @@ $(ACK_DESIGN): $(ACK_SRC_DIR)/inputs.sha256
 # --------------------------------------------------------------
 # The release 1.1 power-up runs deposit the held request into req_in,
 # which no longer reaches the core in these blocks, so this bench
-# deposits it into request_out as well.
+# deposits it into request_out as well. Its third run powers up the
+# clk_reg side as if the core were ready and idle, a state in which
+# only the clk_core copy of rst_reg_n stops the request.
 ACK_BENCH_DIR     = $(BUILD)/ack_bench
 ACK_BENCH_TB      = $(ACK_BENCH_DIR)/tb
 ACK_BENCH_PATCHES = eco/bench.patch eco/powerup.patch eco/powerup_ack.patch
+ACK_POWERUP_TESTS = powerup_late powerup_early powerup_early_idle
+
+# Every target of this bench takes the three runs, including the
+# netlist targets in each block's own file.
+ack_bench_patched eco_powerup_netlist reduced_eco_powerup_netlist fast_powerup_netlist \
+  fast_reduced_powerup_netlist lp_reduced_powerup_netlist a0_powerup_netlist: \
+  export POWERUP_TESTS = $(ACK_POWERUP_TESTS)
 
 $(ACK_BENCH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(wildcard tb/*.sv tb/models/*.sv) $(ACK_BENCH_PATCHES))
@@ -203,8 +212,9 @@ reduced_eco_abstract_bad:
 # --------------------------------------------------------------
 # Power-up cases on the released and the patched RTL
 # --------------------------------------------------------------
-# Both cases must fail on the 1.0 RTL and pass on the patched one,
-# and pass on the RTL with the register acknowledge in its own bench.
+# Both cases must fail on the 1.0 RTL and pass on the patched one.
+# The three runs of the register acknowledge bench must pass on its
+# RTL.
 ECO_BENCH = bash scripts/eco_bench.sh
 
 eco_bench_release: $(ECO_DESIGN)
@@ -298,8 +308,9 @@ eco_bench_ci: $(ACK_DESIGN)
 # --------------------------------------------------------------
 # Power-up cases on the netlists
 # --------------------------------------------------------------
-# Both cases must pass on each ECO netlist, in the bench of the
-# register acknowledge, and fail on each 1.0 netlist.
+# The three runs of the register acknowledge bench must pass on
+# each ECO netlist, and both release 1.1 cases fail on each 1.0
+# netlist.
 eco_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(ECO_DIR)/final/$(DESIGN_TOP).def
 	$(ECO_BENCH) --netlist $(ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(ECO_DIR)/powerup expect_pass
 

@@ -130,7 +130,7 @@ CI_STEPS = bench_ci place equiv early check check_bad check_constraints_bad \
            lp_reduced_abstract lp_reduced_abstract_bad \
            a0_bench_ci a0_place a0_check a0_check_bad a0_equiv a0_early a0_abstract a0_abstract_bad \
            a0_noreset_table a0_noreset_table_bad a0_reset_margin a0_reset_margin_bad \
-           reg_ack_bench reg_ack_bench_bad
+           reg_ack_bench reg_ack_bench_bad mutant_cases mutant_cases_bad
 
 ci:
 	@passed=0; failed=0; \

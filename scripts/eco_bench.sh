@@ -4,7 +4,8 @@
 # ==============================================================
 # Usage: eco_bench.sh RTL_DIR TB_DIR OUT_DIR expect_fail|expect_pass [fourstate|verilator]
 #        eco_bench.sh --netlist NETLIST TB_DIR OUT_DIR expect_fail|expect_pass
-# Exits 0 when both runs end as expected, 1 when a run does not,
+# POWERUP_TESTS names the runs (default powerup_late powerup_early).
+# Exits 0 when every run ends as expected, 1 when a run does not,
 # and 2 on a missing file, a compile error or a crash.
 set -uo pipefail
 
@@ -13,7 +14,7 @@ SIM_CMD=${NETLIST_SIM:-$(sed -n 's/^NETLIST_SIM *= *//p' "$root/tools/verify.mk"
 VERILATOR_CMD=${VERILATOR_CMD:-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique}
 RUN_SECONDS=${RUN_SECONDS:-600}
-TESTS=(powerup_late powerup_early)
+read -r -a TESTS <<< "${POWERUP_TESTS:-powerup_late powerup_early}"
 
 usage="usage: eco_bench.sh RTL_DIR TB_DIR OUT_DIR expect_fail|expect_pass [fourstate|verilator]
        eco_bench.sh --netlist NETLIST TB_DIR OUT_DIR expect_fail|expect_pass"
@@ -44,6 +45,7 @@ case $engine in
   fourstate|verilator|netlist) ;;
   *) abort "$usage" ;;
 esac
+[ ${#TESTS[@]} -gt 0 ] || abort "POWERUP_TESTS names no run"
 if [ "$engine" = verilator ]; then
   command -v ${VERILATOR_CMD%% *} > /dev/null || abort "${VERILATOR_CMD%% *} not found"
 else
@@ -139,7 +141,7 @@ for test in "${TESTS[@]}"; do
   else
     verdict=CRASH
   fi
-  printf '%-14s %-9s %-5s exit %-3s %6s s\n' "$test" "$engine" "$verdict" "$rc" "$seconds"
+  printf '%-18s %-9s %-5s exit %-3s %6s s\n' "$test" "$engine" "$verdict" "$rc" "$seconds"
   setup_errors=$(grep -c -E "never met a core|never held reg_req|still low at clk_reg edge 1" "$log")
   phantom_reads=$(grep -c -E "^ERROR [0-9.]+ ns: $test: enable word .* reads" "$log")
 
@@ -166,7 +168,7 @@ for test in "${TESTS[@]}"; do
 done
 
 case $status in
-  0) echo "eco_bench: both runs ${expect#expect_} as expected ($engine)" ;;
+  0) echo "eco_bench: every run ${expect#expect_}ed as expected ($engine: ${TESTS[*]})" ;;
   1) echo "eco_bench: a run did not ${expect#expect_} ($engine)" ;;
   *) echo "eco_bench: a run crashed ($engine)" ;;
 esac
