@@ -19,7 +19,7 @@ DECAP_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75
                        DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 
 # Recorded sign-off power of the tapeout block at the typical corner
-A0_SIGNOFF_POWER_MW ?= 57.18
+A0_SIGNOFF_POWER_MW ?= 57.21
 
 A0_DECAP_COUNTS      = $(BUILD)/a0/route/decap.txt
 A0_DECAP_LEAK_DIR    = $(BUILD)/a0/decap_leakage

@@ -58,9 +58,10 @@ have a typical timing view only.
 
 Signals cross between clk_core and clk_reg at the register port alone. The
 request level is synchronized into clk_core by two flip-flops, and the done
-level back into clk_reg the same way. Read data is held stable in clk_core
-registers while the request is high and is captured in clk_reg after the
-synchronized done rises. Every crossing path is bounded to one core period
+level back into clk_reg the same way, with the core_ready and engaged levels
+beside it in the blocks of release 1.6 (section 2.2). Read data is held
+stable in clk_core registers while the request is high and is captured in
+clk_reg after the synchronized done rises. Every crossing path is bounded to one core period
 (943.3 ps) by a maximum-delay constraint. clk_tx shares no signal with the
 other clocks.
 
@@ -145,8 +146,8 @@ pass flag when GRAM_LANES is below 8 (at 8 lanes there is a single pass). The
 two synchronizer stages delay the reset by two edges but do not shorten it. A
 pin edge inside a sampling window can take one edge off the reset, so a pin
 held low for N cycles gives the registers at least N - 1 edges of reset, and
-N = 4 gives three. The register port's far side is not covered by the reset
-length but by the master's rule below.
+N = 4 gives three. In the blocks of release 1.6 (section 18) this length also
+clears the register port in both directions, as described below.
 
 A register without reset keeps or loads an arbitrary value during a reset,
 since every register clock gate is open then. After the release it is
@@ -167,7 +168,9 @@ register that begins with it.
 Unit            Registers                               Guard
 ==============  ======================================  ======================================================
 reg_if          we_in, addr_in, wdata_in                Valid: loaded only while req_in is low and read by the
-                                                        core only at the start of an access (request_armed)
+                                                        core only at the start of an access (request_taken)
+reg_if          read_data                               Valid: loaded by a read before its done rises, and taken
+                                                        in clk_reg only at that read's acknowledge
 reg_if          access_we, access_addr, access_wdata    Valid: state, loaded at the start of an access and
                                                         read only outside IDLE
 group_seq       in_word                                 Valid: in_valid
@@ -241,9 +244,13 @@ chw_if          word_*                                  Valid: wr_pending
 txb_pipe        stage1_data, stage2_data                Valid: stage1_valid, stage2_valid
 reset_sync      stage2                                  Schedule: loads stage1 at every edge, so it holds the
                                                         pin's level from edge 2 (the power-up rule below)
-sync_plain_2ff  stage1, stage2                          Schedule: the copy of the rst_reg_n pin in reg_if
-                                                        (u_sync_reg_reset), which holds the pin's level from
-                                                        its second edge (the power-up rule below)
+sync_plain_2ff  stage1, stage2                          Schedule: each stage loads at every edge, so the pair
+                                                        holds its input's level from its second edge. The
+                                                        copies of rst_reg_n and rst_core_n in reg_if
+                                                        (u_sync_reg_reset, u_sync_core_reset) are flushed
+                                                        under the power-up rule below, the request and
+                                                        engaged synchronizers (u_sync_req, u_sync_engaged)
+                                                        while the logic that reads them is in reset
 ==============  ======================================  ======================================================
 
 ``make a0_noreset_table`` lists every register of the tapeout RTL with
@@ -291,24 +298,56 @@ and no start state of either domain can cause an access. The copy starts at a
 random value but holds the pin's level within two core edges, while rst_core_n
 is still low under the power-up rule. A reset of clk_reg alone drops the gated
 request at core edge 2 after the pin is first taken low, where 1.0 dropped it
-two clk_reg edges later, and the master's rule below covers both. The request
-synchronizer, the request register and the request fields are unchanged, so a
-request held across a core reset is still performed again after the release.
+two clk_reg edges later. The request synchronizer, the request register and
+the request fields of revision 1.1 are those of 1.0, so there a request held
+across a core reset is performed again after the release, which section 18
+covers for the 1.0 blocks.
 
-A reset of one domain does not disturb the others, with two exceptions at the
-register port, which spans clk_core and clk_reg. A register access that
-overlaps rst_core_n or rst_reg_n may be performed once, twice or not at all,
-and its acknowledge can fall before the request does. After any reset that
-meets an access, the master must keep reg_req low until both resets have ended
-and reg_ack has been low for 8 clk_reg cycles, and only then repeat the access.
-A core that leaves reset while the request is still synchronized high performs
-the access again and raises done once more, and the acknowledge of that
-repetition rises and falls within those 8 cycles. Because rst_core_n clears the
-held low word of the user table, the repeated access of a user-table entry
-starts again from its low word. rst_reg_n does not clear the request's fields
-(reg_we, reg_addr and reg_wdata as registered), which load only while no
-request is held, so that a core just out of its own reset never captures them
-in the middle of a clear.
+From release 1.6 the request reaches the core through a register of its own
+in clk_reg (request_out), and the acknowledge answers only that request, in
+every block but the two 1.0 blocks (section 18). request_out rises
+while the master's request is held and has not been answered, and only when
+three levels from clk_core allow it. core_ready shows that the core has seen
+the request low since its last reset. engaged shows that the core has taken a
+request and not yet cleared its done level, and done is low. A clk_reg copy of
+the rst_core_n pin (u_reg.u_sync_core_reset, two plain flip-flops) must also be
+high. request_out falls when done arrives, and reg_ack then rises and stays
+high until reg_req falls. It is low again at the second clk_reg edge after
+reg_req is first taken low. request_out also falls when core_ready is low, and
+it rises again once the core is ready and idle, so a request that a core reset
+meets is sent again. After each reset the core takes no request until it has
+seen the request low, so a request held across a core reset is never
+performed again by the core on its own. The request synchronizer into clk_core
+has no reset, so that the core sees the request's real level in its first
+cycle after its own reset. A clk_core that starts after the clk_reg reset, with
+done or any other core register at a random value, raises no acknowledge,
+because the copy of rst_core_n holds every request back until the core has
+been out of reset, and reg_ack rises only for request_out.
+
+A reset of one domain does not disturb the others, except at the register
+port, which spans clk_core and clk_reg. Every access is acknowledged at most
+once, and only while reg_req is high. An access that the master raises in the
+first clk_reg cycle after a reset has ended, with reg_ack low, is performed
+once and acknowledged once with its own read data. An access that a reset
+meets has one of the following outcomes:
+
+- An access that meets rst_core_n is acknowledged once. It is performed before
+  the reset, after it, or both. A register that it writes then holds its reset
+  value or the written value, and a read returns the register's value from
+  before or after the reset. A high-word write of a user-table entry leaves the
+  entry as written or with a low word of zero, because rst_core_n clears the
+  held low word. The acknowledge can rise while rst_core_n is low when the core
+  performed the access before the reset.
+- An access that meets rst_reg_n is performed once or not at all and is never
+  acknowledged. The master repeats it after the reset.
+
+reg_rdata changes only at the acknowledge of a read, to that read's data, and
+reads 0 after rst_reg_n until a read is acknowledged. The core's read data
+register has no reset, so a core reset never changes it while the clk_reg side
+may still take it. rst_reg_n does not clear the request's fields (reg_we,
+reg_addr and reg_wdata as registered), which load only while no request is
+held, so that a core just out of its own reset never captures them in the
+middle of a clear.
 
 2.3 Modes
 ---------
@@ -938,6 +977,12 @@ hierarchy that the requirements ask for does not apply.
 13. Functional ECO of release 1.1
 =================================
 
+The ECO blocks of release 1.6 carry the register acknowledge as well and
+are laid out anew from synthesis (section 18). This section gives the edit
+of the routed 1.0 layouts by which releases 1.1 to 1.5 made them. Its scripts
+(flow/eco.tcl, eco_finish.tcl and eco_cone.tcl) stay in the tree outside the
+build, and they run at commit e028d99.
+
 Release 1.1 adds the request arming of section 2.2 to both routed 1.0 blocks
 as a late functional change. The released RTL, scripts, constraints and bench
 stay as they are, so that the build remakes both 1.0 databases. The RTL change
@@ -1484,21 +1529,22 @@ the sign-off's power figure. It is estimated instead (``make
 a0_decap_leakage``): each size is simulated at a DC operating point with the
 kit's cell netlist and BSIM-CMG models at the power figure's corner (TT,
 0.7 V, 25 C), and its supply current is multiplied by the count that the decap
-stage placed. The estimate is given in the following table.
+stage placed. The estimate for the layout of release 1.6 is given in the
+following table.
 
 ====================  ======  ================  ==========  ==========
 Cell                  Count   Per cell (pA)     Total (nA)  Power (nW)
 ====================  ======  ================  ==========  ==========
-DECAPx10              37,322  23.53             878.3       614.8
-DECAPx6               4,924   14.21             70.0        49.0
-DECAPx4               4,867   9.32              45.4        31.8
-DECAPx2               7,349   4.66              34.3        24.0
-DECAPx1               5,559   2.39              13.3        9.3
-Total                 60,021                    1,041.2     728.8
+DECAPx10              37,645  23.53             885.9       620.1
+DECAPx6               4,805   14.21             68.3        47.8
+DECAPx4               4,593   9.32              42.8        30.0
+DECAPx2               6,610   4.66              30.8        21.6
+DECAPx1               5,074   2.39              12.1        8.5
+Total                 58,727                    1,039.9     728.0
 ====================  ======  ================  ==========  ==========
 
 The decap cells add about 0.73 uW, almost all of it gate current, to the
-57.18 mW of the recorded sign-off, or 0.0013%. The same simulation of
+57.21 mW of the recorded sign-off, or 0.0013%. The same simulation of
 INVx1 reads 1.3 to 1.5 times below its Liberty leakage, so the figure may be
 low by that factor, which leaves it near 1 uW. It is an estimate outside the
 sign-off, at TT and 25 C only, without layout parasitics.
@@ -1601,3 +1647,49 @@ A0 lies in the base layers and could never be closed by a metal revision, so
 A0 keeps no row in tb/pending at release, setup and power included, and a
 block that cannot close is not released. A miss of the frozen slot, of
 equivalence or of a released configuration is never left open either.
+
+18. Register acknowledge, release 1.6
+=====================================
+
+Release 1.6 changes the register port of every block built from the release
+1.1 function: both ECO blocks, both grades, the low-power block and the
+tapeout block. reg_ack then answers only the current request, from power-up
+in any clock order and after any reset of either domain at its minimum
+length. The change is the register acknowledge patch in eco/, which applies
+to the release 1.1 RTL, and section 2.2 describes the port as it then works.
+The ECO blocks and both grades take the patched RTL as it is, and the
+low-power and tapeout blocks take it under their own patches. Each of the six
+blocks is synthesized and laid out anew by its own flow, so its netlist,
+chains, clock trees and timing models are new, and so is the tapeout block's
+base-layer digest. The ECO blocks are laid out from synthesis in the base
+and the reduced outline by the base's stage scripts, with the 1.0 blocks'
+pins and outline. The metal-only path of section 17.5 cannot carry the
+change, because it needs seven new clk_reg flip-flops and the spare
+flip-flops hang on the clk_core tree. Pins, outlines, abstracts, limits and
+REVISION (A0 reads 0x00000000) are unchanged, and so is every target of
+sections 13 to 17. The copy of rst_core_n in clk_reg stays out of the scan
+chains like the other copies of reset pins, so ten synchronizer stages are
+kept out.
+
+The two 1.0 blocks keep the register port of revision 1.0, in which the
+acknowledge is a synchronized copy of the core's done level. Their masters
+follow two rules besides the power-up rule of section 2.2:
+
+- After a reset that meets an access, the master keeps reg_req low until both
+  resets have ended and reg_ack has been low for 8 clk_reg cycles, and then
+  repeats the access. A core that leaves reset with the request still
+  synchronized high performs the access again and raises done once more, and
+  the acknowledge of that repetition rises and falls within those cycles. An
+  access that meets a reset is performed once, twice or not at all.
+- At power-up the master raises its first request only after both resets
+  have ended and reg_ack has been low for 8 clk_reg cycles, because a done
+  level that powers up high shows on reg_ack until clk_core has run in reset.
+  This rule follows from the RTL and was not simulated.
+
+``make reg_ack_bench`` runs the register port's reset and power-up cases on
+the RTL of the low-power and tapeout blocks, and ``make reg_ack_bench_bad``
+runs them on the 1.0 RTL, the release 1.1 RTL and the tapeout RTL without the
+patch, each of which must fail. The ECO blocks and the grades share the
+release 1.1 RTL with the patch, which the low-power RTL contains under its
+clock gating, and the gating proof of section 16.6 takes that RTL as its
+golden.
