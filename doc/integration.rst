@@ -212,9 +212,16 @@ The rules for the integrator are the following.
   edge 2 and possibly the last channel word accepted before edge 3, and a
   transmit reset loses the bus words taken at edges 1 and 2. The senders
   give them again after the reset.
-- After any reset that meets a register access, the master keeps reg_req
+- Every block but the two 1.0 blocks needs no rule at the register port
+  beyond the reset length. An access that meets a reset ends as the
+  specification, section 2.2, gives, and the master may raise the next
+  access in the first clk_reg cycle after the reset.
+- The 1.0 blocks need two more rules (the specification, section 18).
+  After any reset that meets a register access, the master keeps reg_req
   low until both resets have ended and reg_ack has been low for 8 clk_reg
-  cycles, and only then repeats the access.
+  cycles, and only then repeats the access. At power-up it raises its first
+  request only after both resets have ended and reg_ack has been low for 8
+  clk_reg cycles.
 
 6.2 Scan
 --------
@@ -294,15 +301,14 @@ top adds its own.
 The committed abstracts and timing models of both blocks come from the
 release run, whose sign-off holds them to the views it rebuilt.
 
-The ECO blocks of release 1.1 have the same views under the names
-``opah_grp_eco`` and ``opah_grp_reduced_eco``, with the cell name
-``opah_grp``. Their abstracts equal the 1.0 abstracts, so a top placed and
-routed around a 1.0 block takes the ECO block without change. Their timing
-models add a setup arc of rst_reg_n against clk_core and move the
-rst_reg_n arc against clk_reg by up to 19 ps and the clk_core minimum pulse
-width by up to 8 ps (the hand-off views document, section 5). The ECO
-blocks keep the 1.0 pins, supply, clock trees but for two sinks, and scan
-chains.
+The ECO blocks have the same views under the names ``opah_grp_eco`` and
+``opah_grp_reduced_eco``, with the cell name ``opah_grp``. Their abstracts
+equal the 1.0 abstracts, so a top placed and routed around a 1.0 block takes
+the ECO block without change. They are laid out from their own netlist (the
+specification, section 18), so their chains, clock trees, parasitics and
+timing models are their own, and the SoC makes the block's test patterns and
+its flat timing again from its views. Their timing models have a setup arc of
+rst_reg_n against clk_core, from the request arming of release 1.1.
 
 9. Runs
 =======
@@ -321,6 +327,10 @@ C1       clock trees and routing of the freeze       c08cdd6   Clock trees, rout
 1.2      clean-checkout build and whole sign-off of  d7d9749   Clean-checkout sign-off and release
          the grade (section 10), views rebuilt,                1.2; The 1.12 GHz grade, run F1
          SIGNOFF PASS
+1.6      build and whole sign-off of the six blocks  1248538   Register acknowledge (1.6)
+         with the register acknowledge (sections
+         8, 10 to 12), views rebuilt, SIGNOFF PASS
+         for each
 =======  ==========================================  ========  ======================================
 
 10. Speed grades and slots
@@ -339,11 +349,10 @@ Block                         Slot (outline)  clk_core   Views (views/) and test
 ============================  ==============  =========  ==================================
 opah_grp_eco (1.1)            base,           943.3 ps   opah_grp_eco.lef, _ss.lib, _ff.lib;
                               246.24 x                   patterns from its own netlist, on
-                              164.16 um                  the 1.0 base block's chains
+                              164.16 um                  its own chains
 opah_grp_reduced_eco (1.1)    reduced,        943.3 ps   opah_grp_reduced_eco.lef, _ss.lib,
                               236.41 x                   _ff.lib; patterns from its own
-                              164.16 um                  netlist, on the 1.0 reduced
-                                                         block's chains
+                              164.16 um                  netlist, on its own chains
 opah_grp_fast (1.2)           base            892.8 ps   opah_grp_fast.lef, _ss.lib, _ff.lib;
                                                          patterns from the grade's netlist,
                                                          on the grade's chains
@@ -358,7 +367,7 @@ line), so the SoC's floorplan and routing to the block do not change with the
 grade. For the SoC the grades differ as given in the following table.
 
 ============================  ============================  ============================  ============================
-Item                          Base block (1.0, 1.1)         Grade (1.2, base outline)     Grade (1.3, reduced outline)
+Item                          Base block (1.0)              Grade (1.2, base outline)     Grade (1.3, reduced outline)
 ============================  ============================  ============================  ============================
 clk_core                      943.3 ps, 28.3 ps setup       892.8 ps, 26.8 ps setup       as the grade
                               uncertainty                   uncertainty
@@ -369,18 +378,18 @@ Outline, pins, layers,        246.24 x 164.16 um,           equal to the base bl
 abstract                      section 1                     (frozen comparison)           (frozen comparison)
 Supply                        section 2                     same grid and pins; IR drop   the reduced block's grid and
                                                             in the README                 pins; IR drop in the README
-clk_core insertion, SS        166.1 - 323.0 ps              152.1 - 304.4 ps              164.3 - 322.6 ps
-clk_core insertion, FF        111.4 - 192.3 ps              105.6 - 183.0 ps              109.7 - 190.8 ps
-clk_tx insertion, SS / FF     258.3 - 306.9 /               238.7 - 285.3 /               259.1 - 309.5 /
-                              141.3 - 171.1                 134.5 - 162.3                 142.6 - 172.5
-clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4     72.2 - 85.8 / 40.7 - 48.7     69.0 - 82.3 / 38.5 - 46.0
-Scan chains                   section 6.2                   same eight chains and         the grade's chains, flop by
-                                                            lengths, other order          flop
+clk_core insertion, SS        166.1 - 323.0 ps              134.7 - 311.2 ps              147.3 - 332.9 ps
+clk_core insertion, FF        111.4 - 192.3 ps              97.9 - 184.2 ps               104.9 - 193.5 ps
+clk_tx insertion, SS / FF     258.3 - 306.9 /               253.9 - 304.4 /               251.1 - 299.1 /
+                              141.3 - 171.1                 140.7 - 172.0                 139.4 - 164.7
+clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4     69.7 - 82.3 / 38.7 - 46.1     73.4 - 87.9 / 39.4 - 48.5
+Scan chains                   section 6.2                   same eight chains, lengths    the grade's chains, flop by
+                                                            below, other order            flop
 ============================  ============================  ============================  ============================
 
 The insertion delays of each grade come from the layout sessions of its view
-build (``make views VIEWS_BLOCK=fast`` and ``VIEWS_BLOCK=fast_reduced``), in
-the same form as section 4.
+build of release 1.6 (``make views VIEWS_BLOCK=fast`` and
+``VIEWS_BLOCK=fast_reduced``), in the same form as section 4.
 
 A grade swap takes all of the grade's views: abstract, timing models,
 netlist, parasitics, constraints and GDS (the views document, sections 6
@@ -388,17 +397,18 @@ and 7). The grade's netlist, parasitics, clock trees and scan chain order
 differ from the 1.06 GHz blocks', so the SoC makes the block's test patterns
 and its flat timing again from the grade's views; patterns made for the 1.0
 or 1.1 blocks fail on either grade. The grade's chains are those of section
-6.2 in clock, content class and length: chains 0 to 3 hold 1,359 flip-flops
-each, chain 4 holds 1,358, chains 5 and 6 hold 289 and chain 7 holds 81,
-counted by the scan shift simulation of the grade's routed netlist
-(``make fast_scan_shift``). Their order comes from the grade's own placement.
-Every synchronizer stage, the two arming stages of release 1.1 among them,
-stays out of scan.
+6.2 in clock and content class, with the flip-flops of the register
+acknowledge of release 1.6: chains 0 to 3 hold 1,360 flip-flops each, chain 4
+holds 1,356, chains 5 and 6 hold 289 and chain 7 holds 86, counted by the scan
+shift simulation of the grade's routed netlist (``make fast_scan_shift``).
+Their order comes from the grade's own placement. Every synchronizer stage,
+the two arming stages of release 1.1 and the two copies of rst_core_n in
+clk_reg among them, stays out of scan.
 
 The reduced grade keeps the grade's netlist and chains: its chains equal the
 grade's flop by flop (``make fast_reduced_chains``, after placement and after
-routing), with the same lengths (1,359 in chains 0 to 3, 1,358 in chain 4,
-289 in chains 5 and 6, 81 in chain 7, counted by the scan shift simulation of
+routing), with the same lengths (1,360 in chains 0 to 3, 1,356 in chain 4,
+289 in chains 5 and 6, 86 in chain 7, counted by the scan shift simulation of
 its routed netlist, ``make fast_reduced_scan_shift``), and its logic is
 equivalent to the grade's netlist with the scan compared (the sign-off's
 equivalence check). Patterns made from the grade's netlist therefore load the
@@ -423,15 +433,15 @@ flat timing again from them.
 
 The power on the workload is an estimate, as every SRAM figure of the project,
 because the macros have a typical view only. The figures of the sign-off's
-power check at TT are given in the following table.
+power check at TT in release 1.6 are given in the following table.
 
 =========================  ==================  ==================
 Item                       Reduced ECO block   Low-power block
 =========================  ==================  ==================
-Power on the workload      114.0 mW            56.8 mW
+Power on the workload      114.0 mW            56.7 mW
 SRAMs                      89.6 mW             35.6 mW
-Logic and clock tree       24.4 mW             21.3 mW
-IR drop, worst rail        1.01% (7.09 mV)     0.74% (5.17 mV)
+Logic and clock tree       24.3 mW             21.0 mW
+IR drop, worst rail        1.06% (7.43 mV)     0.75% (5.23 mV)
 =========================  ==================  ==================
 
 The SRAM figure keeps the specification's 1.5 mW per macro, so 30.0 mW of it
@@ -451,25 +461,25 @@ ECO block's beside them.
 =============================  ======================  ======================
 Clock and corner               Reduced ECO block       Low-power block
 =============================  ======================  ======================
-clk_core, SS                   181.9 - 332.3 ps        215.9 - 347.5 ps
-clk_core, FF                   112.9 - 197.3 ps        123.8 - 200.7 ps
-clk_tx, SS / FF                253.1 - 304.5 /         261.0 - 310.9 /
-                               141.1 - 167.6           143.9 - 171.7
-clk_reg, SS / FF               72.4 - 86.5 /           73.1 - 86.7 /
-                               40.9 - 49.4             40.3 - 48.5
+clk_core, SS                   186.8 - 334.1 ps        190.9 - 339.6 ps
+clk_core, FF                   113.5 - 193.4 ps        120.6 - 199.6 ps
+clk_tx, SS / FF                251.1 - 300.7 /         256.0 - 307.2 /
+                               138.3 - 167.4           140.6 - 169.6
+clk_reg, SS / FF               71.6 - 85.5 /           71.9 - 85.2 /
+                               39.0 - 47.2             39.1 - 46.9
 =============================  ======================  ======================
 
 The earliest clk_core sinks are SRAM clock pins in both blocks; in the
 low-power block their clock passes the SRAM gate (ICGx4DC), so the earliest
-arrival is later. The chains are those of section 6.2 in clock, content class
-and length: chains 0 to 3 hold 1,359 flip-flops each, chain 4 holds 1,358,
-chains 5 and 6 hold 289 and chain 7 holds 81, counted by the scan shift
-simulation of the block's routed netlist (``make lp_reduced_scan_shift``).
+arrival is later. The chains are those of section 6.2 in clock and content
+class: chains 0 to 3 hold 1,360 flip-flops each, chain 4 holds 1,356, chains 5
+and 6 hold 289 and chain 7 holds 86, counted by the scan shift simulation of
+the block's routed netlist (``make lp_reduced_scan_shift``).
 Their order comes from the block's own placement, so patterns made for the
 1.0 or 1.1 reduced blocks fail on it. Every clock gate has scan_en on its test
 enable, so shift clocks every flip-flop and every SRAM as before. Every
-synchronizer stage, the two arming stages of release 1.1 among them, stays
-out of scan.
+synchronizer stage, the two arming stages of release 1.1 and the two copies
+of rst_core_n in clk_reg among them, stays out of scan.
 
 12. Tapeout block of the reduced slot
 =====================================
@@ -496,7 +506,8 @@ opah_grp_lp_reduced_a0.base_layers.txt       digest of A0's base layers
 ===========================================  ==============================================
 
 The netlist, parasitics, constraints and GDS are written by ``make views
-VIEWS_BLOCK=lp_reduced_a0`` into the build folder, as for the other blocks. The digest names the released base layers. A
+VIEWS_BLOCK=lp_reduced_a0`` into the build folder, as for the other blocks.
+The digest names the released base layers, those of release 1.6. A
 metal revision is made only from an A0 database that reproduces it, and it
 must reproduce it again after the change (the specification, section 17.5).
 Software tells A0 from the released blocks only by the slot's integration,
@@ -504,10 +515,10 @@ since both read 0 at the REVISION address, and A1 onwards by the value (the
 interface document, section 3).
 
 The port budgets, the port register skew bound and the scan ports are those
-of sections 5 and 6. The chains are those of section 6.2 in clock, content
-class and length, counted by the scan shift simulation of the block's routed
-netlist: 1,359 flip-flops in chains 0 to 3, 1,358 in chain 4, 289 in chains
-5 and 6 and 81 in chain 7, as in the low-power block. The REVISION ties add
+of sections 5 and 6. The chains are those of section 6.2 in clock and
+content class, counted by the scan shift simulation of the block's routed
+netlist: 1,360 flip-flops in chains 0 to 3, 1,356 in chain 4, 289 in chains
+5 and 6 and 86 in chain 7, as in the low-power block. The REVISION ties add
 no flip-flop, and the 174 spare flip-flops stay out of scan. The order comes
 from the block's own placement, so patterns made for another block do not
 apply to it. Every synchronizer stage stays out of scan.
@@ -520,32 +531,31 @@ their own.
 =============================  ======================  ======================
 Clock and corner               Low-power block         Tapeout block
 =============================  ======================  ======================
-clk_core, SS                   215.9 - 347.5 ps        169.0 - 263.9 ps
-clk_core, FF                   123.8 - 200.7 ps        104.3 - 171.0 ps
-clk_tx, SS / FF                261.0 - 310.9 /         159.7 - 193.6 /
-                               143.9 - 171.7           99.9 - 124.1
-clk_reg, SS / FF               73.1 - 86.7 /           66.4 - 77.3 /
-                               40.3 - 48.5             44.5 - 51.9
+clk_core, SS                   190.9 - 339.6 ps        194.2 - 334.5 ps
+clk_core, FF                   120.6 - 199.6 ps        112.3 - 187.2 ps
+clk_tx, SS / FF                256.0 - 307.2 /         238.9 - 291.8 /
+                               140.6 - 169.6           131.8 - 167.2
+clk_reg, SS / FF               71.9 - 85.2 /           72.6 - 87.3 /
+                               39.1 - 46.9             39.5 - 48.6
 =============================  ======================  ======================
 
-The tapeout block's trees are shorter than the low-power block's (on
-clk_core, 554 buffers in up to nine levels against 455 in up to eight, with
-smaller fan-outs), so its latest clk_core arrival at SS comes 83.6 ps
-earlier. A top that was balanced to the low-power block's views must be
+The tapeout block's latest clk_core arrival at SS comes 5.1 ps before the
+low-power block's and its earliest 3.3 ps after, and each block's trees are
+its own, so a top that was balanced to the low-power block's views must be
 balanced again to A0's.
 
 The figures of the sign-off's power check at TT are given in the following
 table against the low-power block's. The power is an estimate, as every SRAM
 figure of the project. The kit has no Liberty view of the decap cells, so
 their leakage is not included. A circuit simulation of each decap size at TT
-puts it at about 0.73 uW for the 60,021 cells (the specification, section
+puts it at about 0.73 uW for the 58,727 cells (the specification, section
 17.3), which does not change the figure.
 
 =========================  ==================  ==================
 Item                       Low-power block     Tapeout block
 =========================  ==================  ==================
-Power on the workload      56.8 mW             57.2 mW
+Power on the workload      56.7 mW             57.2 mW
 SRAMs                      35.6 mW             35.6 mW
-Logic and clock tree       21.3 mW             21.6 mW
-IR drop, worst rail        0.74% (5.17 mV)     0.71% (4.98 mV)
+Logic and clock tree       21.0 mW             21.6 mW
+IR drop, worst rail        0.75% (5.23 mV)     0.71% (4.95 mV)
 =========================  ==================  ==================
