@@ -1377,7 +1377,8 @@ never left open.
 16.6 Equivalence with release 1.1
 ---------------------------------
 
-The gated RTL is proved equal to the release 1.1 RTL unit by unit, in
+The gated RTL is proved equal to the release 1.1 RTL unit by unit, with the
+register acknowledge of section 18 in both from release 1.6, in
 functional mode (scan_en and scan_mode at 0), with every register clock gate
 taken as the load enable of its registers (``make a0_cg_proof`` for the
 tapeout block and ``make lp_reduced_cg_proof`` for the low-power block). A

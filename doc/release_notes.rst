@@ -8,10 +8,100 @@ Opah-GRP release notes
 
 Opah-GRP is the MU-MIMO group-rate predictor of a Wi-Fi 7 access-point SoC,
 a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
-outline. Each release adds blocks and keeps those of the earlier releases as
-released, and ``make`` rebuilds them exactly. The newest release comes first.
+outline. Up to release 1.5.1 each release added blocks and kept those of the
+earlier releases as released. Release 1.6 changes six blocks in place, and a
+block as an earlier release gave it is rebuilt from that release's commit.
+The newest release comes first.
 
-1. Release 1.5.1
+1. Release 1.6
+==============
+
+Release 1.6 mends the register port of the six blocks built from the release
+1.1 function: both ECO blocks, both grades, the low-power block and the
+tapeout block (the specification, sections 2.2 and 18). Their acknowledge was
+a synchronized copy of the core's done level, so a done that belonged to no
+current request reached reg_ack. A clk_core that started after the clk_reg
+reset, with done powered up high, acknowledged the first access with random
+data (DR-54), and a core reset during an acknowledge made the core perform
+the access again and acknowledge the master's next access with the old data
+(DR-21). The register acknowledge patch in eco/ sends each request to the
+core through a clk_reg register that falls on the answer, takes the
+acknowledge from that answer alone, and keeps the core from acting on a
+request held across its own reset. The master's 8-cycle rule is gone from the
+documents for these blocks. The two 1.0 blocks are unchanged and keep the
+1.0 port, and their masters keep that rule and a power-up rule of the same
+kind (the specification, section 18).
+
+The six blocks were synthesized and laid out anew by their own flows. The
+ECO blocks are laid out from synthesis in both outlines, no longer by an
+edit of the routed 1.0 layouts, and the tapeout block's base layers and
+digest are new, since the spare flip-flops hang on the clk_core tree and
+the change needs clk_reg flip-flops. Pins, outlines and abstracts are
+unchanged. Each block's whole sign-off recorded its figures in the build of
+commit 1248538 (the low-power and tapeout blocks at 9ae5f24, with the same
+inputs), and ``make release`` then ran on the same build. The figures and
+verdicts are given in the following table.
+
+==========================  ========  ========  =======  =======  =========  ======  ================================
+Configuration               Setup SS  Hold FF   IR drop  Power    Cells      Util.   make release
+                            (ps)      (ps)      (%)      (mW)     (final)    (%)
+==========================  ========  ========  =======  =======  =========  ======  ================================
+opah_grp_eco                +17.8     +0.2      1.02     113.9    47,553     50.9    SIGNOFF PASS, 31 passed
+opah_grp_reduced_eco        +32.3     +8.9      1.06     114.0    47,719     53.0    SIGNOFF PASS, 31 passed
+opah_grp_fast               +21.8     +6.5      1.08     119.1    48,530     51.1    SIGNOFF PASS, 31 passed
+opah_grp_fast_reduced       +24.3     +3.7      1.05     119.1    49,041     53.3    SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced         +24.6     +7.2      0.75     56.7     46,038     52.7    SIGNOFF PASS, 31 passed
+opah_grp_lp_reduced_a0      +20.8     +7.1      0.71     57.2     47,104     53.1    SIGNOFF PASS, 31 passed
+==========================  ========  ========  =======  =======  =========  ======  ================================
+
+Hold is the worse of the functional and shift modes. Each recording run
+gave SIGNOFF PASS with 30 passed, and each release run passed its record
+check (18 of 18 items), so the figures repeated. SLVT stays between 9.0 and
+15.0% of cells. Every block's own checks passed (80 in all, each failing
+case failing as it must). The tapeout block's first netlist power-up check
+did not compile against the release 1.1 bench, whose names the patch
+changes, and passed on the bench of ``eco/powerup_ack.patch``, as the other
+five did. The gating proof passed for every unit of both gated blocks
+against release 1.1 with the patch, and the tapeout block's release run
+reproduced its new base-layer digest (137,372 instances). The bench catches
+28 of 30 and 19 of 20 drawn mutants in each block. ``make reg_ack_bench``
+passes on the low-power and tapeout RTL, and ``reg_ack_bench_bad`` fails on
+the 1.0, 1.1 and unpatched tapeout RTL in all four cases (the record
+Register acknowledge (1.6)).
+
+1.1 Open items of release 1.6
+-----------------------------
+
+tb/pending has no row. The following limits remain.
+
+- The two 1.0 blocks keep the 1.0 register port, whose acknowledge can be
+  stale after a reset that meets an access or after a late clk_core start.
+  Their masters follow the two rules of the specification, section 18. The
+  reset rule is covered by the bench's reset_hs run; the power-up rule
+  follows from the RTL and was not simulated.
+- The register-port cases start clk_core late, not clk_reg; a late clk_reg
+  is covered by the release 1.1 power-up cases on the patched bench. The
+  engaged guard is exercised only with clk_core slowed to a 200 ns period
+  around the access, because at the block's clocks the core leaves IDLE for
+  at most 6 core cycles, far inside a clk_reg reset. A copy of reg_if
+  without the guard passes every other case.
+- The cases watch u_reg.state and the access registers, and the power-up
+  cases deposit into named flip-flops, so a change of those names breaks
+  them. They run through the project's own runners only.
+- The base ECO block's hold at FF is +0.2 ps and the reduced grade's +3.7
+  ps, each on a transmit bus input whose hold rests on the assumed BUFx2
+  driver. Neither was repaired by an ECO.
+- The six blocks' new clock trees differ from their earlier views, most in
+  the tapeout block, whose latest clk_core sink at SS comes 70.6 ps later
+  than in release 1.5 (334.5 against 263.9 ps). A top balanced to the
+  earlier views must be balanced again, and test patterns are made again
+  from the new netlists and chains.
+- The sign-off bench leaves two mutants of the full draw alive in each of
+  the six blocks (the saturation limit of ginv_scale and the clk_core copy
+  of rst_reg_n stuck high). ``make mutant_cases`` catches both, outside the
+  sign-off's count.
+
+2. Release 1.5.1
 ================
 
 Release 1.5.1 is commit e028d99, on which the release run ran, and the later
@@ -87,7 +177,7 @@ instances, e82cb834...e815101). ``make lp_reduced_cg_proof`` then proved the
 low-power block's nine units and top, and ``make a0_decap_leakage`` gave the
 estimate above. CI passed at e028d99 (36 steps, 16 minutes).
 
-1.1 Open items of release 1.5.1
+2.1 Open items of release 1.5.1
 -------------------------------
 
 tb/pending has no row. The following limits remain.
@@ -119,7 +209,7 @@ tb/pending has no row. The following limits remain.
 - CI does not run the gating proof, which takes about 6 minutes for each
   block, beyond CI's 20 minutes.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is commit f76c38d, on which the release run ran, and the later
@@ -184,7 +274,7 @@ reproduced the tapeout block's base-layer digest. The project's own checks
 passed on all eight final netlists (85 checks, each failing case failing as
 it must). tb/pending has no row.
 
-2.1 Open items of the tapeout block
+3.1 Open items of the tapeout block
 -----------------------------------
 
 tb/pending has no row. The following limits of the tapeout block remain.
@@ -213,8 +303,8 @@ tb/pending has no row. The following limits of the tapeout block remain.
   their tied inputs leave no unconstrained endpoint. A spare with an open
   input was seen to fail it in a scratch run.
 
-2.2 Verdicts of release 1.5 in the README
-------------------------------------------
+3.2 Verdicts of release 1.5 in the README
+-----------------------------------------
 
 The README gave the following verdicts of release 1.5, which are kept here as
 they were.
@@ -243,7 +333,7 @@ block's base-layer digest. The tapeout block is released
 only at SIGNOFF PASS with no row of its own in tb/pending, since a setup or
 power miss in its base layers could never be closed by a metal revision.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is commit ee8eb62, on which the release run ran. Commit 3667b08
@@ -378,7 +468,7 @@ The summary of release 1.4 that the README gave until release 1.5, with
 the targets and results of all seven blocks side by side, follows unchanged
 in section 1.1, and the open items it listed at release 1.4 in section 1.2.
 
-3.1 Release 1.4
+4.1 Release 1.4
 ---------------
 
 Release 1.4 is commit ee8eb62. The low-power block was recorded by ``make
@@ -543,7 +633,7 @@ that added the block.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The seven blocks are signed off, and tb/pending, the project's one list of
@@ -636,7 +726,7 @@ written down here.
   the previous one, within the 256-cycle limit.
 
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is commit 30965f3, on which the release run ran and which holds
@@ -753,7 +843,7 @@ reduced outline, run FR1).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
@@ -850,7 +940,7 @@ the record The 1.12 GHz grade, run F1).
      - placed and final netlists equal to the patched RTL
      - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit 8a8749a, which holds the figures recorded by the
@@ -922,7 +1012,7 @@ targets below holds for the ECO blocks too, with the figures given here.
      - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
      - the same
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit 0bbec88, which holds the figures recorded by the

@@ -18,3 +18,9 @@ lp_reduced_lp1,route,47359,7212.7,53.1,13.9,0.0,7.5,1,0,low-power block with SRA
 lp_reduced_lp2,route,46013,6917.1,52.7,27.2,0.0,3.2,1,0,low-power block with SRAM and 14 register gates; sign-off figures in the working build; power 56.8 mW; 30 checks pass before recording
 a0_1,route,46312,7134.2,52.8,14.3,0.0,5.6,,0,tapeout block; spare groups at the centre of each tile's logic cells; layout figures; spare reach 26.6 um (230 cells beyond 15 um); overflow not kept
 a0_2,route,46543,6981.4,52.9,24.4,0.0,7.1,1,0,tapeout block; spare groups at the centre of each tile's row area; 87 groups; 60021 decap cells; sign-off figures in the working build; power 57.2 mW; 30 checks pass before recording
+reg_ack_eco,route,47553,7030.9,50.9,17.8,0.0,0.2,,0,base ECO block laid out from synthesis with the register acknowledge (release 1.6); sign-off figures in the build of 1248538; power 113.9 mW
+reg_ack_reduced_eco,route,47719,7050.7,53.0,32.3,0.0,8.9,,0,reduced ECO block laid out from synthesis with the register acknowledge; sign-off figures in the build of 1248538; power 114.0 mW
+reg_ack_fast,route,48530,7131.3,51.1,21.8,0.0,6.5,,0,1.12 GHz grade with the register acknowledge; sign-off figures in the build of 1248538; power 119.1 mW
+reg_ack_fast_reduced,route,49041,7156.4,53.3,24.3,0.0,3.7,,0,reduced grade from the grade's routed netlist with the register acknowledge; sign-off figures in the build of 1248538; power 119.1 mW
+reg_ack_lp_reduced,route,46038,6902.9,52.7,24.6,0.0,7.2,,0,low-power block with the register acknowledge; sign-off figures in the build of 9ae5f24; power 56.7 mW
+reg_ack_a0,route,47104,7073.1,53.1,20.8,0.0,7.1,,0,tapeout block with the register acknowledge; 87 spare groups; 58727 decap cells; new base-layer digest; sign-off figures in the build of 9ae5f24; power 57.2 mW

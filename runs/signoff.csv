@@ -17,84 +17,84 @@ opah_grp,timed_endpoints,40950
 opah_grp,wire_length_um,444998
 opah_grp_eco,bench_batch_cycles,10321
 opah_grp_eco,bench_latency_cycles,240
-opah_grp_eco,cell_area_um2,7066.11
+opah_grp_eco,cell_area_um2,7030.87
 opah_grp_eco,core_area_um2,40422.8
 opah_grp_eco,die_area_um2,40422.8
-opah_grp_eco,excepted_endpoints,335
+opah_grp_eco,excepted_endpoints,345
 opah_grp_eco,exceptions,12
-opah_grp_eco,hold_slack_ns,0.009372
+opah_grp_eco,hold_slack_ns,0.000209
 opah_grp_eco,max_delays_ns,0.9433
 opah_grp_eco,multicycles,3
 opah_grp_eco,period_ns,0.9433
-opah_grp_eco,power_mw,114.16
-opah_grp_eco,setup_slack_ns,0.023881
-opah_grp_eco,synth_cells,42435
-opah_grp_eco,timed_endpoints,40954
-opah_grp_eco,wire_length_um,445033
+opah_grp_eco,power_mw,113.935
+opah_grp_eco,setup_slack_ns,0.017804
+opah_grp_eco,synth_cells,42588
+opah_grp_eco,timed_endpoints,40993
+opah_grp_eco,wire_length_um,444828
 opah_grp_fast,bench_batch_cycles,10321
 opah_grp_fast,bench_latency_cycles,240
-opah_grp_fast,cell_area_um2,7093.8
+opah_grp_fast,cell_area_um2,7131.28
 opah_grp_fast,core_area_um2,40422.8
 opah_grp_fast,die_area_um2,40422.8
-opah_grp_fast,excepted_endpoints,335
+opah_grp_fast,excepted_endpoints,345
 opah_grp_fast,exceptions,12
-opah_grp_fast,hold_slack_ns,0.004722
+opah_grp_fast,hold_slack_ns,0.006541
 opah_grp_fast,max_delays_ns,0.8928
 opah_grp_fast,multicycles,3
 opah_grp_fast,period_ns,0.8928
-opah_grp_fast,power_mw,118.708
-opah_grp_fast,setup_slack_ns,0.032622
-opah_grp_fast,synth_cells,43313
-opah_grp_fast,timed_endpoints,40954
-opah_grp_fast,wire_length_um,447703
+opah_grp_fast,power_mw,119.142
+opah_grp_fast,setup_slack_ns,0.021756
+opah_grp_fast,synth_cells,43288
+opah_grp_fast,timed_endpoints,40993
+opah_grp_fast,wire_length_um,455272
 opah_grp_fast_reduced,bench_batch_cycles,10321
 opah_grp_fast_reduced,bench_latency_cycles,240
-opah_grp_fast_reduced,cell_area_um2,7146.42
+opah_grp_fast_reduced,cell_area_um2,7156.37
 opah_grp_fast_reduced,core_area_um2,38809.4
 opah_grp_fast_reduced,die_area_um2,38809.4
-opah_grp_fast_reduced,excepted_endpoints,335
+opah_grp_fast_reduced,excepted_endpoints,345
 opah_grp_fast_reduced,exceptions,12
-opah_grp_fast_reduced,hold_slack_ns,0.004756
+opah_grp_fast_reduced,hold_slack_ns,0.003682
 opah_grp_fast_reduced,max_delays_ns,0.8928
 opah_grp_fast_reduced,multicycles,3
 opah_grp_fast_reduced,period_ns,0.8928
-opah_grp_fast_reduced,power_mw,118.759
-opah_grp_fast_reduced,setup_slack_ns,0.021114
-opah_grp_fast_reduced,synth_cells,48170
-opah_grp_fast_reduced,timed_endpoints,40954
-opah_grp_fast_reduced,wire_length_um,441006
+opah_grp_fast_reduced,power_mw,119.054
+opah_grp_fast_reduced,setup_slack_ns,0.024276
+opah_grp_fast_reduced,synth_cells,48530
+opah_grp_fast_reduced,timed_endpoints,40993
+opah_grp_fast_reduced,wire_length_um,445420
 opah_grp_lp_reduced,bench_batch_cycles,10321
 opah_grp_lp_reduced,bench_latency_cycles,240
-opah_grp_lp_reduced,cell_area_um2,6917.07
+opah_grp_lp_reduced,cell_area_um2,6902.87
 opah_grp_lp_reduced,core_area_um2,38809.4
 opah_grp_lp_reduced,die_area_um2,38809.4
-opah_grp_lp_reduced,excepted_endpoints,335
+opah_grp_lp_reduced,excepted_endpoints,345
 opah_grp_lp_reduced,exceptions,12
-opah_grp_lp_reduced,hold_slack_ns,0.003213
+opah_grp_lp_reduced,hold_slack_ns,0.007207
 opah_grp_lp_reduced,max_delays_ns,0.9433
 opah_grp_lp_reduced,multicycles,3
 opah_grp_lp_reduced,period_ns,0.9433
-opah_grp_lp_reduced,power_mw,56.8427
-opah_grp_lp_reduced,setup_slack_ns,0.027158
-opah_grp_lp_reduced,synth_cells,39866
-opah_grp_lp_reduced,timed_endpoints,41056
-opah_grp_lp_reduced,wire_length_um,434604
+opah_grp_lp_reduced,power_mw,56.6673
+opah_grp_lp_reduced,setup_slack_ns,0.024642
+opah_grp_lp_reduced,synth_cells,39455
+opah_grp_lp_reduced,timed_endpoints,41095
+opah_grp_lp_reduced,wire_length_um,429024
 opah_grp_lp_reduced_a0,bench_batch_cycles,10321
 opah_grp_lp_reduced_a0,bench_latency_cycles,240
-opah_grp_lp_reduced_a0,cell_area_um2,6981.43
+opah_grp_lp_reduced_a0,cell_area_um2,7073.11
 opah_grp_lp_reduced_a0,core_area_um2,38809.4
 opah_grp_lp_reduced_a0,die_area_um2,38809.4
-opah_grp_lp_reduced_a0,excepted_endpoints,335
+opah_grp_lp_reduced_a0,excepted_endpoints,345
 opah_grp_lp_reduced_a0,exceptions,12
-opah_grp_lp_reduced_a0,hold_slack_ns,0.007127
+opah_grp_lp_reduced_a0,hold_slack_ns,0.007061
 opah_grp_lp_reduced_a0,max_delays_ns,0.9433
 opah_grp_lp_reduced_a0,multicycles,3
 opah_grp_lp_reduced_a0,period_ns,0.9433
-opah_grp_lp_reduced_a0,power_mw,57.1774
-opah_grp_lp_reduced_a0,setup_slack_ns,0.024361
-opah_grp_lp_reduced_a0,synth_cells,39696
-opah_grp_lp_reduced_a0,timed_endpoints,41056
-opah_grp_lp_reduced_a0,wire_length_um,434244
+opah_grp_lp_reduced_a0,power_mw,57.2119
+opah_grp_lp_reduced_a0,setup_slack_ns,0.020795
+opah_grp_lp_reduced_a0,synth_cells,39502
+opah_grp_lp_reduced_a0,timed_endpoints,41095
+opah_grp_lp_reduced_a0,wire_length_um,440372
 opah_grp_reduced,bench_batch_cycles,10321
 opah_grp_reduced,bench_latency_cycles,240
 opah_grp_reduced,cell_area_um2,7070
@@ -113,17 +113,17 @@ opah_grp_reduced,timed_endpoints,40950
 opah_grp_reduced,wire_length_um,438409
 opah_grp_reduced_eco,bench_batch_cycles,10321
 opah_grp_reduced_eco,bench_latency_cycles,240
-opah_grp_reduced_eco,cell_area_um2,7070.75
+opah_grp_reduced_eco,cell_area_um2,7050.73
 opah_grp_reduced_eco,core_area_um2,38809.4
 opah_grp_reduced_eco,die_area_um2,38809.4
-opah_grp_reduced_eco,excepted_endpoints,335
+opah_grp_reduced_eco,excepted_endpoints,345
 opah_grp_reduced_eco,exceptions,12
-opah_grp_reduced_eco,hold_slack_ns,0.003904
+opah_grp_reduced_eco,hold_slack_ns,0.008906
 opah_grp_reduced_eco,max_delays_ns,0.9433
 opah_grp_reduced_eco,multicycles,3
 opah_grp_reduced_eco,period_ns,0.9433
-opah_grp_reduced_eco,power_mw,114.035
-opah_grp_reduced_eco,setup_slack_ns,0.023464
-opah_grp_reduced_eco,synth_cells,42435
-opah_grp_reduced_eco,timed_endpoints,40954
-opah_grp_reduced_eco,wire_length_um,438460
+opah_grp_reduced_eco,power_mw,113.963
+opah_grp_reduced_eco,setup_slack_ns,0.03232
+opah_grp_reduced_eco,synth_cells,42588
+opah_grp_reduced_eco,timed_endpoints,40993
+opah_grp_reduced_eco,wire_length_um,447786
