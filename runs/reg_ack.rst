@@ -114,7 +114,10 @@ cells at 0.73 uW.
 
 ``make release`` then ran on the same build for each of the six, two at a
 time with 7 jobs each: SIGNOFF PASS with 31 passed and the record check 18
-of 18 for every block, and the tapeout block's digest reproduced.
+of 18 for every block, and the tapeout block's digest reproduced. CI in a
+clean clone at commit 2bf1044 with an empty HOME (``.ci/run``) passed 45 of
+45 steps in 16 minutes, among them both register-port targets, the power-up
+cases on the patched RTL and both mutant targets.
 
 Not run or not covered
 ----------------------
