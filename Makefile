@@ -23,6 +23,19 @@ EARLY_DIR     = $(BUILD)/signoff_early
 
 # Sources: the design description's list, else every file in rtl/
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
+# The 1.0 blocks (the base and the reduced block) take the released
+# RTL with the register acknowledge patch for the release 1.0 function,
+# in a copy under the build folder; rtl/ stays as released.
+BASE_ACK_PATCH = eco/reg_ack_1_0.patch
+BASE_SRC_DIR   = $(BUILD)/base_src
+BASE_DESIGN    = $(BASE_SRC_DIR)/design.json
+BASE_RTL_FILES = $(addprefix $(BASE_SRC_DIR)/,$(RTL_FILES))
+# Synchronizers of the patch that stay out of the chains, besides the
+# reset synchronizers, and the kept plain stages in all
+BASE_SYNC        = u_reg.u_sync_core_reset
+BASE_SYNC_STAGES = 8
+export SYNC_STAGES = $(BASE_SYNC_STAGES)
+
 FUNC_SDC   = constraints/opah_grp_func.sdc
 SHIFT_SDC  = constraints/opah_grp_shift.sdc
 SDC_FILES  = $(FUNC_SDC) $(SHIFT_SDC) constraints/opah_grp_crossings.sdc
@@ -52,34 +65,52 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all synth synth_units synth_ref floorplan place early image check check_bad slvt check_constraints_bad \
+.PHONY: all base_src synth synth_units synth_ref floorplan place early image check check_bad slvt check_constraints_bad \
         cts route final gds checks checks_bad signoff_timing signoff_layout signoff_decks signoff own_checks release \
         clean FORCE
 
 all: place early image check
 
 # --------------------------------------------------------------
+# Patched sources of the 1.0 blocks
+# --------------------------------------------------------------
+$(BASE_SRC_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) design.json $(BASE_ACK_PATCH))
+
+$(BASE_DESIGN): $(BASE_SRC_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "base_src: no RTL files"; exit 1; }
+	rm -rf $(BASE_SRC_DIR)/rtl
+	cp -r rtl $(BASE_SRC_DIR)/
+	patch -d $(BASE_SRC_DIR) -p1 --no-backup-if-mismatch -s < $(BASE_ACK_PATCH)
+	sed 's|"rtl/|"$(BASE_SRC_DIR)/rtl/|' design.json > $@.new
+	@grep -q '"$(BASE_SRC_DIR)/rtl/' $@.new || { echo "base_src: no RTL file moved"; exit 1; }
+	mv $@.new $@
+
+base_src: $(BASE_DESIGN)
+
+# --------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------
 synth: $(NETLIST) slvt
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_FLAVORS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(SYNTH_DIR)/inputs.sha256: $(BASE_DESIGN) FORCE
+	$(call stamp,$(BASE_RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_FLAVORS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
-	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/results.rpt
 
 slvt: $(NETLIST)
 	python3 scripts/slvt_share.py $(NETLIST) $(SLVT_LIMIT_PCT)
 
 synth_units: $(SYNTH_DIR)/inputs.sha256
-	SYNTH_BY_UNIT=1 $(SYNTH_CMD) > $(SYNTH_DIR)/units.log 2>&1
+	SYNTH_BY_UNIT=1 RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_CMD) > $(SYNTH_DIR)/units.log 2>&1
 	python3 scripts/unit_cells.py $(SYNTH_DIR)/units_cell_usage.rpt $(DESIGN_TOP) | tee $(SYNTH_DIR)/units.txt
 
+# The reference reads the 1.0 blocks' patched copy
 synth_ref: $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH_REF_CMD) > $(SYNTH_DIR)/reference.log 2>&1
+	$(subst $(RTL_FILES),$(BASE_RTL_FILES),$(SYNTH_REF_CMD)) > $(SYNTH_DIR)/reference.log 2>&1
 
 # --------------------------------------------------------------
 # Floorplan: outline, macros, taps, grid, pins, scan flops
@@ -93,7 +124,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS),$(CELL_AREA_UM2) $(CORE_UTIL_PCT) $(CORE_ASPECT) \
 	  $(EAST_CUT_PCT) $(EAST_CLEAR_PCT) $(PIN_CHANNEL_UM) $(PAIR_GAP_UM) $(SNR_IN_ROW_MIN_UM) $(MACRO_HALO_UM) \
 	  $(CHANNEL_ROWS_UM) $(TAP_DISTANCE_UM) $(PDN_M5_PITCH_UM) $(PDN_M6_PITCH_UM) $(PDN_M7_WIDTH_UM) \
-	  $(PDN_M7_PITCH_UM) $(PDN_M7_OFFSET_UM))
+	  $(PDN_M7_PITCH_UM) $(PDN_M7_OFFSET_UM) $(BASE_SYNC_STAGES))
 
 $(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_DIR)/inputs.sha256
 	$(LAYOUT_CMD) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || \
@@ -247,11 +278,11 @@ signoff_timing signoff_layout signoff_decks: signoff_%: $(FINAL_GDS)
 OWN_CHECKS = scan_shift:scan_shift_final scan_shift_bad:scan_shift_final_bad \
              reset_sim:reset_sim_final reset_sim_bad:reset_sim_final_bad \
              chain_sync:chain_sync_final chain_sync_bad:chain_sync_bad \
-             checks:checks checks_bad:checks_bad
+             checks:checks checks_bad:checks_bad base_powerup_netlist:base_powerup_netlist
 RED_OWN_CHECKS = reduced_scan_shift:reduced_scan_shift reduced_scan_shift_bad:reduced_scan_shift_bad \
              reduced_reset_sim:reduced_reset_sim reduced_reset_sim_bad:reduced_reset_sim_bad \
              reduced_chain_sync:reduced_chain_sync reduced_checks:reduced_checks \
-             reduced_checks_bad:reduced_checks_bad
+             reduced_checks_bad:reduced_checks_bad reduced_powerup_netlist:reduced_powerup_netlist
 
 # One whole sign-off at a time: two side by side ran out of memory
 # (48 GB), each run's own process holding about 8 GB.

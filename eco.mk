@@ -27,7 +27,8 @@ ECO_CONFIG     = signoff/$(DESIGN_TOP)_eco.toml
 RED_ECO_CONFIG = signoff/$(DESIGN_TOP)_reduced_eco.toml
 
 .PHONY: eco eco_src eco_synth eco_base eco_reduced eco_bench_release eco_bench_patched eco_bench_ci \
-        eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist eco_powerup_netlist_release \
+        eco_arming_release eco_powerup_netlist reduced_eco_powerup_netlist \
+        base_powerup_netlist reduced_powerup_netlist \
         ack_bench_patched \
         eco_checks reduced_eco_checks eco_chain_sync reduced_eco_chain_sync eco_chain_sync_bad \
         reduced_eco_pins reduced_eco_abstract reduced_eco_abstract_bad
@@ -287,7 +288,6 @@ reduced_eco_checks: $(RED_ECO_DIR)/final/$(DESIGN_TOP).gds
 # --------------------------------------------------------------
 ECO_OWN_CHECKS = eco_bench_release:eco_bench_release eco_bench_patched:eco_bench_patched \
              eco_arming_release:eco_arming_release \
-             eco_powerup_netlist_release:eco_powerup_netlist_release \
              eco_powerup_netlist:eco_powerup_netlist \
              eco_scan_shift:eco_scan_shift eco_scan_shift_bad:eco_scan_shift_bad \
              eco_reset_sim:eco_reset_sim eco_reset_sim_bad:eco_reset_sim_bad \
@@ -309,18 +309,39 @@ eco_bench_ci: $(ACK_DESIGN)
 # Power-up cases on the netlists
 # --------------------------------------------------------------
 # The three runs of the register acknowledge bench must pass on
-# each ECO netlist, and both release 1.1 cases fail on each 1.0
-# netlist.
+# each ECO netlist.
 eco_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(ECO_DIR)/final/$(DESIGN_TOP).def
 	$(ECO_BENCH) --netlist $(ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(ECO_DIR)/powerup expect_pass
 
 reduced_eco_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(RED_ECO_DIR)/final/$(DESIGN_TOP).def
 	$(ECO_BENCH) --netlist $(RED_ECO_DIR)/final/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(RED_ECO_DIR)/powerup expect_pass
 
-eco_powerup_netlist_release: $(ECO_DESIGN) $(FINAL_DEF) $(RED_FINAL_DEF)
-	$(ECO_BENCH) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(ECO_DIR)/powerup_release expect_fail
-	$(ECO_BENCH) --netlist $(RED_FINAL_DIR)/$(DESIGN_TOP).v $(ECO_SRC_DIR)/tb $(RED_ECO_DIR)/powerup_release \
-	  expect_fail
+# The 1.0 blocks have the register acknowledge but no request arming,
+# so a request register of random value can still reach a core that is
+# out of reset before the clk_reg reset. The early run, whose request
+# is high from before the core reset until the clk_reg reset clears
+# it, must pass on each 1.0 netlist, since the core takes no request
+# until it has seen the request low. The late run (clk_reg starts after
+# the core reset) and the idle run (the clk_reg side powers up looking
+# ready and idle while the master holds a write in its reset) must
+# fail on each at the read-back of the enable word that the phantom
+# write sets: the idle run reads ffffffff, and in the late run the
+# unknown request register reaches the core's access state, so the
+# word and reg_ack read unknown.
+BASE_POWERUP_PASS = powerup_early
+BASE_POWERUP_FAIL = powerup_late powerup_early_idle
+
+base_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(FINAL_DEF)
+	POWERUP_TESTS="$(BASE_POWERUP_PASS)" \
+	  $(ECO_BENCH) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(BUILD)/powerup expect_pass
+	POWERUP_TESTS="$(BASE_POWERUP_FAIL)" \
+	  $(ECO_BENCH) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(BUILD)/powerup_bad expect_fail
+
+reduced_powerup_netlist: $(ACK_BENCH_TB)/opah_grp_tb.sv $(RED_FINAL_DEF)
+	POWERUP_TESTS="$(BASE_POWERUP_PASS)" \
+	  $(ECO_BENCH) --netlist $(RED_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(RED_DIR)/powerup expect_pass
+	POWERUP_TESTS="$(BASE_POWERUP_FAIL)" \
+	  $(ECO_BENCH) --netlist $(RED_FINAL_DIR)/$(DESIGN_TOP).v $(ACK_BENCH_TB) $(RED_DIR)/powerup_bad expect_fail
 
 # --------------------------------------------------------------
 # Port-level arming case of the sign-off bench on the 1.0 RTL

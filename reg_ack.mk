@@ -50,10 +50,12 @@ $(REG_ACK_OLD_A0_DIR)/rtl/reg_if.sv: $(REG_ACK_OLD_A0_DIR)/inputs.sha256
 # --------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------
-# The low-power and tapeout RTL carry the mend, and every run must
-# pass on both.
-reg_ack_bench: $(REG_ACK_BENCH_DIR)/tb/opah_grp_tb.sv $(REG_ACK_CELLS) $(LP_DESIGN) $(A0_DESIGN)
+# The low-power and tapeout RTL carry the mend, and so does the 1.0
+# blocks' RTL (the release 1.0 function with its own form of the
+# patch); every run must pass on all three.
+reg_ack_bench: $(REG_ACK_BENCH_DIR)/tb/opah_grp_tb.sv $(REG_ACK_CELLS) $(LP_DESIGN) $(A0_DESIGN) $(BASE_DESIGN)
 	@status=0; \
+	$(REG_ACK_RUN) $(BASE_SRC_DIR)/rtl $(REG_ACK_BENCH_DIR)/tb $(REG_ACK_DIR)/base expect_pass || status=1; \
 	$(REG_ACK_RUN) $(LP_SRC_DIR)/rtl $(REG_ACK_BENCH_DIR)/tb $(REG_ACK_DIR)/lp_reduced expect_pass || status=1; \
 	$(REG_ACK_RUN) $(A0_SRC_DIR)/rtl $(REG_ACK_BENCH_DIR)/tb $(REG_ACK_DIR)/lp_reduced_a0 expect_pass || status=1; \
 	exit $$status

@@ -16,24 +16,25 @@ MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x34.sv tb/model
 # --------------------------------------------------------------
 # RTL bench through the sign-off command
 # --------------------------------------------------------------
-bench:
+# The base block's configuration names the 1.0 blocks' patched copy.
+bench: $(BASE_DESIGN)
 	$(SIGNOFF_CMD) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-mutants:
+mutants: $(BASE_DESIGN)
 	$(SIGNOFF_CMD) --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
 
 # Bench, coverage and mutants in one run, as CI has them since RTL freeze
-bench_ci:
+bench_ci: $(BASE_DESIGN)
 	$(SIGNOFF_CMD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench_ci
 
-coverage:
+coverage: $(BASE_DESIGN)
 	$(SIGNOFF_CMD) --only lock,design,bench,coverage --out $(BUILD)/signoff_coverage
 
 # --------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # --------------------------------------------------------------
-equiv: $(PLACE_DEF)
-	$(EQUIV_CMD) $(PLACE_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/stages $(EQUIV_DIR)
+equiv: $(PLACE_DEF) $(BASE_DESIGN)
+	EQ_DESIGN=$(BASE_DESIGN) $(EQUIV_CMD) $(PLACE_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/stages $(EQUIV_DIR)
 
 # --------------------------------------------------------------
 # Netlist simulations: scan shift and four-state reset
@@ -96,8 +97,12 @@ reset_sim_pin_bad: $(SIM_DIR)/cells.v
 # --------------------------------------------------------------
 CHAIN_DIR = $(BUILD)/chain
 
+# SIM_SYNC names the synchronizers besides the reset synchronizers
+# (the 1.0 blocks' by default).
+SIM_SYNC ?= $(BASE_SYNC)
+
 chain_sync:
-	python3 scripts/chain_sync_check.py $(SIM_CHAINS) $(SIM_NETLIST)
+	python3 scripts/chain_sync_check.py $(SIM_CHAINS) $(SIM_NETLIST) $(SIM_SYNC)
 
 # Each case must fail: a chain list naming a stage, scanned and missing
 # stages in a small netlist, and a second load on a first stage.

@@ -5,7 +5,7 @@
 # Modes, macros, scan and crossings are those of the base block.
 
 include = "signoff/opah_grp.limits.toml"
-design  = "design.json"
+design  = "$build/base_src/design.json"
 
 [vars]
 build = "build"
@@ -69,13 +69,13 @@ reason = "flip-flops are swapped to scan flip-flops and stitched into eight chai
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.req_in"]
+from   = ["u_reg.request_out"]
 reason = "four-phase request, registered in clk_reg, into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg.done"]
-reason = "access done level from clk_core back into clk_reg"
+from   = ["u_reg.done", "u_reg.core_ready", "u_reg.engaged"]
+reason = "access done, core ready and core engaged levels from clk_core back into clk_reg"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,7 +85,13 @@ reason = "held from the rise of req_in until after its fall; captured after the 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg.read_data"]
-reason = "held stable in clk_core while done is high; captured after the synchronized done"
+reason = "held stable in clk_core while done is high, also through a core reset; captured after the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+to     = ["u_reg.u_sync_core_reset.*"]
+reason = "the rst_core_n pin is copied into clk_reg by two plain flip-flops without reset, whose output holds back the register request while the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
