@@ -161,17 +161,17 @@ in the following table in the same form.
    * - DR-21
      - rst_core_n alone for 4 cycles during the acknowledge of a register access fails. The reset clears done, the core leaves reset while req_in is still high and performs the access again, and this done raises reg_ack after the master has seen it rise and fall. The master's next access, even the repeat that the specification asks for after both resets, takes that acknowledge with the previous read data, and later accesses can stay one acknowledge behind. A simulation of the register interface with the planned synchronizer reproduces it. The bench does not see it, because its master waits for 8 quiet clk_reg cycles, which the specification does not require.
      - serious
-     - From release 1.6 the register acknowledge patch mends the cause in reg_if for every block but the two 1.0 blocks (specification sections 2.2 and 18, DR-54). The request reaches the core through a clk_reg register that falls on the answer, the acknowledge follows that register alone, and after a core reset the core takes no request until it has seen it low. The 1.0 blocks keep the master's rule, now in specification section 18.
-     - test=reg_core_reset_sweep of make reg_ack_bench: a 4-cycle rst_core_n, rst_reg_n or both at every core cycle from the rise of reg_req to 16 cycles past the fall of reg_ack of a threshold read, a threshold write, a COMMIT with candidates running, a user-table high-word write and a user-table read, each followed by an access in the first clk_reg cycle after the reset, with no master rule. make reg_ack_bench_bad sees it fail on the 1.0, 1.1 and unpatched tapeout RTL. test=reset_hs keeps covering the master's rule of the 1.0 blocks.
+     - From release 1.6 the register acknowledge patch mends the cause in reg_if in the six blocks of the release 1.1 function, and from release 1.6.1 its form for the release 1.0 function mends it in the two 1.0 blocks (specification sections 2.2 and 18, DR-54). The request reaches the core through a clk_reg register that falls on the answer, the acknowledge follows that register alone, and after a core reset the core takes no request until it has seen it low. No master rule remains.
+     - test=reg_core_reset_sweep of make reg_ack_bench: a 4-cycle rst_core_n, rst_reg_n or both at every core cycle from the rise of reg_req to 16 cycles past the fall of reg_ack of a threshold read, a threshold write, a COMMIT with candidates running, a user-table high-word write and a user-table read, each followed by an access in the first clk_reg cycle after the reset, with no master rule, on the RTL of the 1.0 blocks and of the low-power and tapeout blocks. make reg_ack_bench_bad sees it fail on the released 1.0 RTL, the 1.1 RTL and the unpatched tapeout RTL.
    * - DR-22
      - rst_reg_n clears we_in, addr_in and wdata_in at the edge at which it clears req_in, although the core takes them as held until a clk_reg cycle after req_in falls. When rst_core_n ends shortly before the register domain's first reset edge, the core sees the request still high and captures the fields within a core period of their clear, inside the crossing bound. The capture can mix old and cleared bits and perform an access nobody requested, for example a write into a user table entry, which no reset restores. Once, twice or not at all does not cover this case, and it fails with the planned change. An RTL sweep of the offset between the two pins puts the capture less than 1 ns after the clear at some offsets.
      - serious
      - The reset is taken off the three field registers (an RTL change after freeze, listed in the RTL freeze record). They load only while req_in is low, so they stay stable for a clk_reg cycle after the reset clears req_in, as after a normal fall, and the core sees the request low within that cycle.
-     - test=reset_hs as for DR-21, with writes pending at the swept offsets and every register and user-table entry read back, and the sign-off's crossing check of the fields.
+     - test=reset_hs, with writes pending at the swept offsets and every register and user-table entry read back, and the sign-off's crossing check of the fields.
    * - DR-23
      - The 4-cycle minimum is derived from the Gram engine's pass markers and from time for the far side of the register port to drop its levels. The pass markers exist only below GRAM_LANES = 8, and at 8 lanes every register without a reset sits behind a valid bit that the first reset edge clears. Three clk_core edges (2.8 ns) are shorter than one clk_reg period, so rst_core_n gives the register side no time at all (DR-21).
      - minor
-     - Specification section 2.2 now derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that the register port is covered by the master's rule and not by the reset length. From release 1.6 the reset length covers the register port too, in every block but the two 1.0 blocks (DR-21).
+     - Specification section 2.2 now derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that the register port is covered by the master's rule and not by the reset length. From release 1.6, and release 1.6.1 for the two 1.0 blocks, the reset length covers the register port too, in every block (DR-21).
      - test=reset_start and the four-state netlist simulation, both with 4-cycle resets from random or unknown starts and traffic after them.
    * - DR-24
      - Edge 1 is the first edge at which the pin meets setup, but a pin that falls inside the window of the edge before is taken there at random. Every event of the edge table then comes one edge early, only the transfer at edge 1 completes, and a word given at the edge before edge 1 is lost. The plan counts lost words from the edge at which the pin fell and the outcomes table from the edge at which it is sampled low, and the interface document puts the gating at the second edge after that sampling edge, which reads as edge 3.
@@ -471,5 +471,5 @@ in the same form.
    * - DR-54
      - clk_reg at 5 ns starts with rst_reg_n low for 7 cycles, and clk_core at 931 ps starts at 137.1 ns with rst_core_n low since power-up. The core's done level, which powers up high, reaches reg_ack from clk_reg edge 3 of the release on, with no request and clk_core not running. The first access, raised in the first clk_reg cycle after both resets, takes that level as its acknowledge: a read of THRESH_SHADOW[2] returns a random word in place of 0x00000020, and a write is acknowledged before it is performed, whose own acknowledge then rises with reg_req low and is taken by the next access.
      - serious
-     - The register acknowledge patch of release 1.6 (specification sections 2.2 and 18): a clk_reg copy of the rst_core_n pin holds every request back until the core has been out of reset, and reg_ack rises only for a request that the clk_reg side has sent. The 1.0 blocks keep the 1.0 port, and their masters raise the first request only after both resets have ended and reg_ack has been low for 8 clk_reg cycles (specification section 18, not simulated).
-     - test=reg_late_core_read and test=reg_late_core_write of make reg_ack_bench, with done deposited high at power-up and the first access in the first clk_reg cycle after both resets; make reg_ack_bench_bad sees both fail on the 1.0, 1.1 and unpatched tapeout RTL, first at 60.4 ns with reg_ack high before any request.
+     - The register acknowledge patch of release 1.6 (specification sections 2.2 and 18): a clk_reg copy of the rst_core_n pin holds every request back until the core has been out of reset, and reg_ack rises only for a request that the clk_reg side has sent. Release 1.6.1 makes the same change in the two 1.0 blocks, in the patch's form for the release 1.0 function.
+     - test=reg_late_core_read and test=reg_late_core_write of make reg_ack_bench, with done deposited high at power-up and the first access in the first clk_reg cycle after both resets, on the RTL of the 1.0 blocks and of the low-power and tapeout blocks; make reg_ack_bench_bad sees both fail on the released 1.0 RTL, the 1.1 RTL and the unpatched tapeout RTL, first at 60.4 ns with reg_ack high before any request.

@@ -85,16 +85,18 @@ hand-off views document, section 2).
 
 Static IR drop was computed with ideal supplies on the M7 pins of each net
 (12 in the base, 11 in the reduced outline), on the workload at the typical
-corner. The results of the release run are given in the following table.
+corner. The results of the release 1.6.1 run are given in the following
+table.
 
-=====  ==================  ==================  =====  ==================
+=====  ==================  ==================  =====  ==========================================
 Rail   Base                Reduced             Limit  Worst point
-=====  ==================  ==================  =====  ==================
-VDD    1.01% (7.09 mV)     1.01% (7.09 mV)     3%     user table macro
-VSS    0.98% (6.88 mV)     0.98% (6.88 mV)     3%     user table macro
-=====  ==================  ==================  =====  ==================
+=====  ==================  ==================  =====  ==========================================
+VDD    1.05% (7.37 mV)     1.01% (7.10 mV)     3%     base: a port buffer at the north edge;
+                                                      reduced: user table macro
+VSS    0.98% (6.89 mV)     0.98% (6.88 mV)     3%     user table macro
+=====  ==================  ==================  =====  ==========================================
 
-The power at which the drop was computed was 114.2 mW in the base and
+The power at which the drop was computed was 113.9 mW in the base and
 114.0 mW in the reduced block, of which 89.6 mW was in the SRAMs.
 
 3. Routing layers
@@ -113,29 +115,30 @@ on those two layers.
 
 The three clocks are mutually asynchronous (the specification, section 2.1).
 Their insertion delays at a rising edge, from the layout sessions of the view
-build of the release run, with the 5% on-chip variation and no driver on the
-clock pin, are given in the following table as the earliest and latest clock
-pin.
+build of the release 1.6.1 run, with the 5% on-chip variation and no driver
+on the clock pin, are given in the following table as the earliest and
+latest clock pin.
 
 ========  ===========  ===============  ===============  ===============  ===============
 Clock     Period (ps)  Base SS (ps)     Base FF (ps)     Reduced SS (ps)  Reduced FF (ps)
 ========  ===========  ===============  ===============  ===============  ===============
-clk_core  943.3        166.1 - 323.0    111.4 - 192.3    181.9 - 332.3    112.9 - 197.3
-clk_tx    1000         258.3 - 306.9    141.3 - 171.1    253.1 - 304.5    141.1 - 167.6
-clk_reg   5000         72.4 - 86.5      41.0 - 49.4      72.4 - 86.5      40.9 - 49.4
+clk_core  943.3        175.2 - 328.5    113.3 - 189.2    163.3 - 322.4    109.0 - 190.3
+clk_tx    1000         247.3 - 296.1    135.5 - 165.0    241.3 - 288.6    131.9 - 161.3
+clk_reg   5000         70.6 - 84.5      39.0 - 47.2      74.4 - 89.8      40.9 - 49.2
 ========  ===========  ===============  ===============  ===============  ===============
 
 The clk_core minimum is that of the SRAM clock pins, which lead the
 registers that drive them on purpose, so that the SRAM inputs meet their
 hold time. With the assumed BUFx2 driver of section 5, the sign-off of the
-release run gives the mean register arrivals of the following table.
+release 1.6.1 run gives the mean arrivals at the port registers of the
+following table.
 
 ========  ==========  ==========  ============  ============
 Clock     Base SS     Base FF     Reduced SS    Reduced FF
 ========  ==========  ==========  ============  ============
-clk_core  345.5 ps    194.1 ps    353.2 ps      197.2 ps
-clk_tx    333.9 ps    178.6 ps    336.6 ps      178.9 ps
-clk_reg   148.6 ps    72.5 ps     143.3 ps      70.1 ps
+clk_core  349.9 ps    193.9 ps    337.2 ps      188.8 ps
+clk_tx    326.5 ps    172.1 ps    315.3 ps      167.4 ps
+clk_reg   133.8 ps    65.0 ps     148.0 ps      71.0 ps
 ========  ==========  ==========  ============  ============
 
 Clocks must be propagated at the top. With ideal clocks the timer takes the
@@ -199,29 +202,25 @@ The rules for the integrator are the following.
 - At power-up the pin must be low when the clock starts, the clock must run
   for at least 4 cycles with the pin low, and the neighbours on each port
   must leave reset no earlier than the block.
-- The 1.0 blocks need one more rule at power-up, which their specification
-  does not state: clk_reg must run its first 4 cycles with rst_reg_n low
-  before rst_core_n is released. Otherwise the core can perform one register
-  access that no master made (the power-up cases of release 1.1 show it).
-  That the order is enough follows from the RTL and was not simulated. The ECO blocks of release 1.1 need no such
-  order. Their core acts on a request only while a clk_core copy of the
-  rst_reg_n pin is high, so the first access can start no earlier than core
-  edge 3 after the first core edge that takes rst_reg_n high (the
-  specification, section 2.2, revision 1.1).
+- The 1.0 blocks need one more rule at power-up (the specification, section
+  18): clk_reg must run its first 4 cycles with rst_reg_n low before
+  rst_core_n is released. Otherwise the core, out of reset, can take a request
+  register of random value before the clk_reg reset clears it and perform
+  one register access that no master made (two power-up cases show it on
+  both 1.0 netlists). That the order is enough follows from the RTL and was
+  not simulated. The other blocks, which have the function of release 1.1,
+  need no such order. Their core acts on a request only while a clk_core
+  copy of the rst_reg_n pin is high, so the first access can start no
+  earlier than core edge 3 after the first core edge that takes rst_reg_n
+  high (the specification, section 2.2, revision 1.1).
 - A core reset loses every candidate whose result word was not taken by
   edge 2 and possibly the last channel word accepted before edge 3, and a
   transmit reset loses the bus words taken at edges 1 and 2. The senders
   give them again after the reset.
-- Every block but the two 1.0 blocks needs no rule at the register port
-  beyond the reset length. An access that meets a reset ends as the
-  specification, section 2.2, gives, and the master may raise the next
-  access in the first clk_reg cycle after the reset.
-- The 1.0 blocks need two more rules (the specification, section 18).
-  After any reset that meets a register access, the master keeps reg_req
-  low until both resets have ended and reg_ack has been low for 8 clk_reg
-  cycles, and only then repeats the access. At power-up it raises its first
-  request only after both resets have ended and reg_ack has been low for 8
-  clk_reg cycles.
+- No block needs a rule at the register port beyond the reset length and,
+  in the 1.0 blocks, the power-up order above. An access that meets a reset
+  ends as the specification, section 2.2, gives, and the master may raise
+  the next access in the first clk_reg cycle after the reset.
 
 6.2 Scan
 --------
@@ -231,21 +230,23 @@ three clocks run at 10 ns with 300 ps setup uncertainty. scan_mode bypasses
 the reset synchronizers, and scan_en drives the scan inputs and the clock
 gates' test enables (the specification, sections 2.3 and 10). The eight
 chains are given in the following table, with their lengths in both blocks
-of the release run.
+of the release 1.6.1 run, counted by the scan shift simulation of each
+routed netlist.
 
 =====  ========  =================================  ==========
 Chain  Clock     Flip-flops                          Length
 =====  ========  =================================  ==========
-0-4    clk_core  core flip-flops in five strips      1359 each,
-                                                     1358 in 4
+0-4    clk_core  core flip-flops in five strips      1360 each,
+                                                     1356 in 4
 5      clk_tx    first transmit stage                289
 6      clk_tx    second transmit stage               289
-7      clk_reg   register-port flip-flops            81
+7      clk_reg   register-port flip-flops            86
 =====  ========  =================================  ==========
 
 No chain mixes clocks. Every scan flip-flop has only an inverted output, so
 each stage inverts the shifted data, and the pattern generator must count
-the inversions along each chain. The reset synchronizers are not scanned.
+the inversions along each chain. The reset synchronizers and the clk_reg
+copy of rst_core_n of the register acknowledge are not scanned.
 
 The tester must keep every reset inactive while scan_en is high and change
 a reset only with scan_en low. Before scan_mode falls, each reset pin must
@@ -298,8 +299,11 @@ run V1 and not repeated on the release layout. Their setup and hold arcs
 include the block's own on-chip variation but no clock uncertainty, so the
 top adds its own.
 
-The committed abstracts and timing models of both blocks come from the
-release run, whose sign-off holds them to the views it rebuilt.
+The committed abstracts of both blocks come from the release 1.0 run, and
+their timing models from the release 1.6.1 run, whose sign-off holds both to
+the views it rebuilt. The abstracts did not change with the new layouts;
+the chains, clock trees, parasitics and timing models did, so a top that
+was balanced or tested with the earlier views takes the new ones.
 
 The ECO blocks have the same views under the names ``opah_grp_eco`` and
 ``opah_grp_reduced_eco``, with the cell name ``opah_grp``. Their abstracts
@@ -331,6 +335,10 @@ C1       clock trees and routing of the freeze       c08cdd6   Clock trees, rout
          with the register acknowledge (sections
          8, 10 to 12), views rebuilt, SIGNOFF PASS
          for each
+1.6.1    build and whole sign-off of the two 1.0     80e2ce2   Register acknowledge in the 1.0
+         blocks with the register acknowledge                  blocks (1.6.1)
+         (sections 2, 4 and 6.2), views rebuilt,
+         SIGNOFF PASS for each
 =======  ==========================================  ========  ======================================
 
 10. Speed grades and slots
@@ -378,11 +386,11 @@ Outline, pins, layers,        246.24 x 164.16 um,           equal to the base bl
 abstract                      section 1                     (frozen comparison)           (frozen comparison)
 Supply                        section 2                     same grid and pins; IR drop   the reduced block's grid and
                                                             in the README                 pins; IR drop in the README
-clk_core insertion, SS        166.1 - 323.0 ps              134.7 - 311.2 ps              147.3 - 332.9 ps
-clk_core insertion, FF        111.4 - 192.3 ps              97.9 - 184.2 ps               104.9 - 193.5 ps
-clk_tx insertion, SS / FF     258.3 - 306.9 /               253.9 - 304.4 /               251.1 - 299.1 /
-                              141.3 - 171.1                 140.7 - 172.0                 139.4 - 164.7
-clk_reg insertion, SS / FF    72.4 - 86.5 / 41.0 - 49.4     69.7 - 82.3 / 38.7 - 46.1     73.4 - 87.9 / 39.4 - 48.5
+clk_core insertion, SS        175.2 - 328.5 ps              134.7 - 311.2 ps              147.3 - 332.9 ps
+clk_core insertion, FF        113.3 - 189.2 ps              97.9 - 184.2 ps               104.9 - 193.5 ps
+clk_tx insertion, SS / FF     247.3 - 296.1 /               253.9 - 304.4 /               251.1 - 299.1 /
+                              135.5 - 165.0                 140.7 - 172.0                 139.4 - 164.7
+clk_reg insertion, SS / FF    70.6 - 84.5 / 39.0 - 47.2     69.7 - 82.3 / 38.7 - 46.1     73.4 - 87.9 / 39.4 - 48.5
 Scan chains                   section 6.2                   same eight chains, lengths    the grade's chains, flop by
                                                             below, other order            flop
 ============================  ============================  ============================  ============================

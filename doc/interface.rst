@@ -105,22 +105,20 @@ reg_req again only after reg_ack has fallen, in the next cycle at the
 earliest. reg_rdata changes only at the acknowledge of a read and holds its
 value until the next read.
 
-In every block but the two 1.0 blocks (the specification, section 18)
-reg_ack rises only for the current request, once, after the block has
-performed it, and it falls at the second clk_reg edge after reg_req is first
-taken low. A request raised before the core has ended the previous access
-waits for it. In the 1.0 blocks the acknowledge falls within five clk_reg
-cycles after reg_req falls, because the core ends an access before it drops
-its done level and performs each access once while reg_req stays high.
+In every block (the specification, section 18) reg_ack rises only for the
+current request, once, after the block has performed it, and it falls at the
+second clk_reg edge after reg_req is first taken low. A request raised before
+the core has ended the previous access waits for it.
 
 From revision 1.1 the block acts on reg_req only after the clk_reg side has
 been reset. The core takes a request no earlier than core edge 3 after the
 first core edge that takes the rst_reg_n pin high, so no start state of the
 request register or of the fields can cause an access at power-up, whatever
 order the clocks start in (specification section 2.2). A master that follows
-the power-up and reset rules sees no other change. Section 2.2 of the
-specification gives the outcome of an access that meets a reset, and section
-18 the two rules that the masters of the 1.0 blocks follow.
+the power-up and reset rules sees no other change. The two 1.0 blocks have
+no request arming and keep the power-up order of the integration notes
+(section 6.1) instead. Section 2.2 of the specification gives the outcome of
+an access that meets a reset.
 
 3. Registers
 ============
@@ -209,18 +207,15 @@ Candidate without a result taken by edge 2  The candidate is lost with the queue
 of rst_core_n                               result; the scheduler offers it again after the reset.
 Transmit word taken at edge 1 or 2 of       The word is lost with the stage valid bits.
 rst_tx_n
-Register access raised during rst_core_n    All but the 1.0 blocks: the request waits until the core is
-                                            out of reset, and is then performed and acknowledged once.
-Register access overlapping a reset         All but the 1.0 blocks: acknowledged at most once and only
-                                            while reg_req is high. With rst_core_n it is acknowledged
-                                            once and performed before the reset, after it or both. With
-                                            rst_reg_n it is performed once or not at all, never
-                                            acknowledged, and repeated by the master (section 2.2 of the
-                                            specification). 1.0 blocks: performed once, twice or not at
-                                            all, and the master follows the rules of section 18 of the
-                                            specification.
-Register access in the first cycle after a  All but the 1.0 blocks: performed once and acknowledged once
-reset                                       with its own read data.
+Register access raised during rst_core_n    The request waits until the core is out of reset, and is
+                                            then performed and acknowledged once.
+Register access overlapping a reset         Acknowledged at most once and only while reg_req is high.
+                                            With rst_core_n it is acknowledged once and performed before
+                                            the reset, after it or both. With rst_reg_n it is performed
+                                            once or not at all, never acknowledged, and repeated by the
+                                            master (section 2.2 of the specification).
+Register access in the first cycle after a  Performed once and acknowledged once with its own read data.
+reset
 Candidate offered with the queue full       sch_cand_ready is low; the candidate waits.
 Result buffer full                          The engine stops before the next candidate; no word is lost.
 A batch of only invalid or singular         Result words with their flags, then a best-group word with

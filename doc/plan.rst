@@ -146,8 +146,9 @@ pass flag when GRAM_LANES is below 8 (at 8 lanes there is a single pass). The
 two synchronizer stages delay the reset by two edges but do not shorten it. A
 pin edge inside a sampling window can take one edge off the reset, so a pin
 held low for N cycles gives the registers at least N - 1 edges of reset, and
-N = 4 gives three. In the blocks of release 1.6 (section 18) this length also
-clears the register port in both directions, as described below.
+N = 4 gives three. In every block, with the register acknowledge of section
+18, this length also clears the register port in both directions, as
+described below.
 
 A register without reset keeps or loads an arbitrary value during a reset,
 since every register clock gate is open then. After the release it is
@@ -300,14 +301,14 @@ is still low under the power-up rule. A reset of clk_reg alone drops the gated
 request at core edge 2 after the pin is first taken low, where 1.0 dropped it
 two clk_reg edges later. The request synchronizer, the request register and
 the request fields of revision 1.1 are those of 1.0, so there a request held
-across a core reset is performed again after the release, which section 18
-covers for the 1.0 blocks.
+across a core reset is performed again after the release, which the register
+acknowledge below mends.
 
-From release 1.6 the request reaches the core through a register of its own
-in clk_reg (request_out), and the acknowledge answers only that request, in
-every block but the two 1.0 blocks (section 18). request_out rises
-while the master's request is held and has not been answered, and only when
-three levels from clk_core allow it. core_ready shows that the core has seen
+From release 1.6 (release 1.6.1 for the two 1.0 blocks) the request reaches
+the core through a register of its own in clk_reg (request_out), and the
+acknowledge answers only that request, in every block (section 18).
+request_out rises while the master's request is held and has not been
+answered, and only when three levels from clk_core allow it. core_ready shows that the core has seen
 the request low since its last reset. engaged shows that the core has taken a
 request and not yet cleared its done level, and done is low. A clk_reg copy of
 the rst_core_n pin (u_reg.u_sync_core_reset, two plain flip-flops) must also be
@@ -1649,8 +1650,8 @@ A0 keeps no row in tb/pending at release, setup and power included, and a
 block that cannot close is not released. A miss of the frozen slot, of
 equivalence or of a released configuration is never left open either.
 
-18. Register acknowledge, release 1.6
-=====================================
+18. Register acknowledge, releases 1.6 and 1.6.1
+================================================
 
 Release 1.6 changes the register port of every block built from the release
 1.1 function: both ECO blocks, both grades, the low-power block and the
@@ -1672,25 +1673,35 @@ sections 13 to 17. The copy of rst_core_n in clk_reg stays out of the scan
 chains like the other copies of reset pins, so ten synchronizer stages are
 kept out.
 
-The two 1.0 blocks keep the register port of revision 1.0, in which the
-acknowledge is a synchronized copy of the core's done level. Their masters
-follow two rules besides the power-up rule of section 2.2:
+Release 1.6.1 makes the same change in the two 1.0 blocks. Their RTL is the
+released RTL with the form of the patch for the release 1.0 function, which
+eco/ holds beside the first. It differs only in that the release 1.0
+function has no request arming, so there is no clk_core copy of rst_reg_n to
+gate the request with. Both blocks are synthesized and laid out anew by the
+base flow, the reduced block again from the routed base block, so their
+netlists, chains, clock trees and timing models are new. Pins, outlines,
+abstracts and limits are unchanged. The copy of rst_core_n in clk_reg stays
+out of the scan chains, so eight synchronizer stages are kept out. No block
+asks its master for a rule at the register port beyond the reset length.
 
-- After a reset that meets an access, the master keeps reg_req low until both
-  resets have ended and reg_ack has been low for 8 clk_reg cycles, and then
-  repeats the access. A core that leaves reset with the request still
-  synchronized high performs the access again and raises done once more, and
-  the acknowledge of that repetition rises and falls within those cycles. An
-  access that meets a reset is performed once, twice or not at all.
-- At power-up the master raises its first request only after both resets
-  have ended and reg_ack has been low for 8 clk_reg cycles, because a done
-  level that powers up high shows on reg_ack until clk_core has run in reset.
-  This rule follows from the RTL and was not simulated.
+Without the request arming the 1.0 blocks keep one power-up rule, which the
+integration notes give in their section on reset: clk_reg runs its first 4
+cycles with rst_reg_n low before rst_core_n is released. Otherwise the
+request register and the levels it depends on in clk_reg can take random
+values while a core out of reset watches the request, and the core can see
+the request low and then high before the clk_reg reset clears it, and
+perform an access that no master made. Of the three power-up cases of the
+register acknowledge, the one whose request is high from before the core
+reset until the clk_reg reset clears it passes on both 1.0 netlists. The
+one whose clk_reg starts after the core reset and the one whose clk_reg
+side powers up looking ready and idle with the master's write held fail on
+both, as they must. That the order rule is enough follows from the RTL and
+was not simulated.
 
 ``make reg_ack_bench`` runs the register port's reset and power-up cases on
-the RTL of the low-power and tapeout blocks, and ``make reg_ack_bench_bad``
-runs them on the 1.0 RTL, the release 1.1 RTL and the tapeout RTL without the
-patch, each of which must fail. The ECO blocks and the grades share the
-release 1.1 RTL with the patch, which the low-power RTL contains under its
-clock gating, and the gating proof of section 16.6 takes that RTL as its
-golden.
+the RTL of the 1.0 blocks and of the low-power and tapeout blocks, and
+``make reg_ack_bench_bad`` runs them on the released RTL of release 1.0, the
+release 1.1 RTL and the tapeout RTL without the patch, each of which must
+fail. The ECO blocks and the grades share the release 1.1 RTL with the patch,
+which the low-power RTL contains under its clock gating, and the gating
+proof of section 16.6 takes that RTL as its golden.

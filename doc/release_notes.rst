@@ -9,11 +9,81 @@ Opah-GRP release notes
 Opah-GRP is the MU-MIMO group-rate predictor of a Wi-Fi 7 access-point SoC,
 a flat ASAP7 block with 20 SRAM macros at 1.06 GHz in a base and a reduced
 outline. Up to release 1.5.1 each release added blocks and kept those of the
-earlier releases as released. Release 1.6 changes six blocks in place, and a
-block as an earlier release gave it is rebuilt from that release's commit.
-The newest release comes first.
+earlier releases as released. Release 1.6 changes six blocks in place and
+release 1.6.1 the other two, and a block as an earlier release gave it is
+rebuilt from that release's commit. The newest release comes first.
 
-1. Release 1.6
+1. Release 1.6.1
+================
+
+Release 1.6.1 makes the register port change of release 1.6 in the two 1.0
+blocks, opah_grp and opah_grp_reduced (the specification, sections 2.2 and
+18). Their acknowledge was a synchronized copy of the core's done level, as
+in every block before release 1.6, so a late clk_core start with done
+powered up high and a core reset during an acknowledge gave a stale
+acknowledge (DR-54, DR-21), and their masters followed two 8-cycle rules
+instead. The register acknowledge patch for the release 1.0 function
+(``eco/reg_ack_1_0.patch``) makes the change of the release 1.1 patch with
+no request arming to gate, and the base flow now synthesizes the released
+RTL with it, so rtl/ stays as released. Both 8-cycle rules are gone. The
+1.0 blocks keep their power-up order rule (the integration notes, section
+6.1), since they have no request arming.
+
+Both blocks were synthesized and laid out anew, the reduced block again
+from the routed base, once each. Pins, outlines and abstracts are
+unchanged; netlists, chains, clock trees and timing models are new. Each
+block's whole sign-off recorded its figures in the build of commit 80e2ce2,
+and ``make release`` then ran on the same build. The figures and verdicts
+are given in the following table (the record Register acknowledge in the
+1.0 blocks (1.6.1)).
+
+==========================  ========  ========  =======  =======  =========  ======  ================================
+Configuration               Setup SS  Hold FF   IR drop  Power    Cells      Util.   make release
+                            (ps)      (ps)      (%)      (mW)     (final)    (%)
+==========================  ========  ========  =======  =======  =========  ======  ================================
+opah_grp                    +18.4     +8.9      1.05     113.9    47,570     50.9    SIGNOFF PASS, 30 passed
+opah_grp_reduced            +27.7     +9.3      1.01     114.0    48,101     53.1    SIGNOFF PASS, 31 passed
+==========================  ========  ========  =======  =======  =========  ======  ================================
+
+Hold is the worse of the functional and shift modes. The recording runs
+gave SIGNOFF PASS with 29 and 30 passed, and each release run passed its
+record check (18 of 18 items each), so the figures repeated. The bench
+catches 29 of 30 and 19 of 20 drawn mutants in each block. Every own check
+of both blocks passed (17 in all, each failing case failing as it must),
+among them the power-up checks of the 1.0 netlists: of the three power-up
+runs of the register acknowledge bench, the early run passes on both
+netlists, and the late and idle runs fail on both at the read-back of the
+enable word that a phantom write sets, which the power-up order rule
+avoids. ``make reg_ack_bench`` passes on the 1.0
+blocks' RTL. The frozen comparisons of the six other blocks passed again
+against the new 1.0 layouts.
+
+.. figure:: images/layout_small.png
+   :width: 375
+
+   opah_grp of release 1.6.1, 246.24 x 164.16 um (``make readme_image``)
+
+1.1 Open items of release 1.6.1
+-------------------------------
+
+tb/pending has no row. The following limits remain.
+
+- The 1.0 blocks keep the power-up hazard that the request arming of
+  release 1.1 closes, and their integrators keep the power-up order of the
+  integration notes, section 6.1. That the order is enough follows from the
+  RTL and was not simulated.
+- The new layouts of the 1.0 blocks have new clock trees and chains: a top
+  balanced or tested with the release 1.0 views takes the new ones (the
+  integration notes, sections 4, 6.2 and 8).
+- In each 1.0 block the bench leaves mutant 92 of the control draw alive,
+  as in every block, and mutant 14 of the full draw, the saturation limit of
+  ginv_scale, which ``make mutant_cases`` catches on the same file.
+- The other open items of release 1.6 (section 2.1) stand, but for its first,
+  which this release closes. Those on the register-port cases hold for the
+  1.0 blocks too.
+
+
+2. Release 1.6
 ==============
 
 Release 1.6 mends the register port of the six blocks built from the release
@@ -28,9 +98,9 @@ the access again and acknowledge the master's next access with the old data
 core through a clk_reg register that falls on the answer, takes the
 acknowledge from that answer alone, and keeps the core from acting on a
 request held across its own reset. The master's 8-cycle rule is gone from the
-documents for these blocks. The two 1.0 blocks are unchanged and keep the
-1.0 port, and their masters keep that rule and a power-up rule of the same
-kind (the specification, section 18).
+documents for these blocks. The two 1.0 blocks were unchanged in release
+1.6 and kept the 1.0 port, with that rule and a power-up rule of the same
+kind for their masters, until release 1.6.1 (section 1).
 
 The six blocks were synthesized and laid out anew by their own flows. The
 ECO blocks are laid out from synthesis in both outlines, no longer by an
@@ -69,16 +139,15 @@ passes on the low-power and tapeout RTL, and ``reg_ack_bench_bad`` fails on
 the 1.0, 1.1 and unpatched tapeout RTL in all four cases (the record
 Register acknowledge (1.6)).
 
-1.1 Open items of release 1.6
+2.1 Open items of release 1.6
 -----------------------------
 
 tb/pending has no row. The following limits remain.
 
 - The two 1.0 blocks keep the 1.0 register port, whose acknowledge can be
-  stale after a reset that meets an access or after a late clk_core start.
-  Their masters follow the two rules of the specification, section 18. The
-  reset rule is covered by the bench's reset_hs run; the power-up rule
-  follows from the RTL and was not simulated.
+  stale after a reset that meets an access or after a late clk_core start,
+  and their masters follow two 8-cycle rules. Release 1.6.1 (section 1)
+  closes this item.
 - The register-port cases start clk_core late, not clk_reg; a late clk_reg
   is covered by the release 1.1 power-up cases on the patched bench. The
   engaged guard is exercised only with clk_core slowed to a 200 ns period
@@ -101,7 +170,7 @@ tb/pending has no row. The following limits remain.
   of rst_reg_n stuck high). ``make mutant_cases`` catches both, outside the
   sign-off's count.
 
-2. Release 1.5.1
+3. Release 1.5.1
 ================
 
 Release 1.5.1 is commit e028d99, on which the release run ran, and the later
@@ -177,7 +246,7 @@ instances, e82cb834...e815101). ``make lp_reduced_cg_proof`` then proved the
 low-power block's nine units and top, and ``make a0_decap_leakage`` gave the
 estimate above. CI passed at e028d99 (36 steps, 16 minutes).
 
-2.1 Open items of release 1.5.1
+3.1 Open items of release 1.5.1
 -------------------------------
 
 tb/pending has no row. The following limits remain.
@@ -209,7 +278,7 @@ tb/pending has no row. The following limits remain.
 - CI does not run the gating proof, which takes about 6 minutes for each
   block, beyond CI's 20 minutes.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is commit f76c38d, on which the release run ran, and the later
@@ -274,7 +343,7 @@ reproduced the tapeout block's base-layer digest. The project's own checks
 passed on all eight final netlists (85 checks, each failing case failing as
 it must). tb/pending has no row.
 
-3.1 Open items of the tapeout block
+4.1 Open items of the tapeout block
 -----------------------------------
 
 tb/pending has no row. The following limits of the tapeout block remain.
@@ -303,7 +372,7 @@ tb/pending has no row. The following limits of the tapeout block remain.
   their tied inputs leave no unconstrained endpoint. A spare with an open
   input was seen to fail it in a scratch run.
 
-3.2 Verdicts of release 1.5 in the README
+4.2 Verdicts of release 1.5 in the README
 -----------------------------------------
 
 The README gave the following verdicts of release 1.5, which are kept here as
@@ -333,7 +402,7 @@ block's base-layer digest. The tapeout block is released
 only at SIGNOFF PASS with no row of its own in tb/pending, since a setup or
 power miss in its base layers could never be closed by a metal revision.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is commit ee8eb62, on which the release run ran. Commit 3667b08
@@ -466,9 +535,9 @@ low-power block for the reduced slot).
 
 The summary of release 1.4 that the README gave until release 1.5, with
 the targets and results of all seven blocks side by side, follows unchanged
-in section 1.1, and the open items it listed at release 1.4 in section 1.2.
+in section 5.1, and the open items it listed at release 1.4 in section 5.2.
 
-4.1 Release 1.4
+5.1 Release 1.4
 ---------------
 
 Release 1.4 is commit ee8eb62. The low-power block was recorded by ``make
@@ -633,7 +702,7 @@ that added the block.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The seven blocks are signed off, and tb/pending, the project's one list of
@@ -726,7 +795,7 @@ written down here.
   the previous one, within the 256-cycle limit.
 
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is commit 30965f3, on which the release run ran and which holds
@@ -843,7 +912,7 @@ reduced outline, run FR1).
      - 10,321 and 240 cycles; mutants 29 of 30 and 19 of 20, the same
        survivors as release 1.1
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is commit 5c90f8c, which holds the grade's recorded figures. It
@@ -940,7 +1009,7 @@ the record The 1.12 GHz grade, run F1).
      - placed and final netlists equal to the patched RTL
      - equivalent (the equivalence tool on the placed netlist; sign-off equiv 6 of 6, rtl 7 of 7)
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is commit 8a8749a, which holds the figures recorded by the
@@ -1012,7 +1081,7 @@ targets below holds for the ECO blocks too, with the figures given here.
      - abstract equal to 1.0; models add one arc and move two (the hand-off views document, section 5)
      - the same
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 0bbec88, which holds the figures recorded by the

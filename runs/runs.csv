@@ -24,3 +24,5 @@ reg_ack_fast,route,48530,7131.3,51.1,21.8,0.0,6.5,,0,1.12 GHz grade with the reg
 reg_ack_fast_reduced,route,49041,7156.4,53.3,24.3,0.0,3.7,,0,reduced grade from the grade's routed netlist with the register acknowledge; sign-off figures in the build of 1248538; power 119.1 mW
 reg_ack_lp_reduced,route,46038,6902.9,52.7,24.6,0.0,7.2,,0,low-power block with the register acknowledge; sign-off figures in the build of 9ae5f24; power 56.7 mW
 reg_ack_a0,route,47104,7073.1,53.1,20.8,0.0,7.1,,0,tapeout block with the register acknowledge; 87 spare groups; 58727 decap cells; new base-layer digest; sign-off figures in the build of 9ae5f24; power 57.2 mW
+reg_ack_base,route,47570,7033.1,50.9,18.4,0.0,8.9,,0,base block laid out from synthesis with the register acknowledge for the release 1.0 function (release 1.6.1); sign-off figures in the build of 80e2ce2; power 113.9 mW
+reg_ack_reduced,route,48101,7072.0,53.1,27.7,0.0,9.3,,0,reduced block from the routed base with the register acknowledge (release 1.6.1); sign-off figures in the build of 80e2ce2; power 114.0 mW
