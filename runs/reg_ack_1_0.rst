@@ -126,6 +126,16 @@ record check 18 of 18 items each. ``make own_checks`` for both blocks then
 passed 17 of 17, the two power-up targets among them, and ``make
 reg_ack_bench`` passed on the RTL of the 1.0, low-power and tapeout blocks.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit 32bd2eb, with an empty build folder
+and an empty HOME, passed 45 of 45 steps in 14 minutes 39 seconds. Its base
+steps (bench with coverage and mutants, synthesis and placement with their
+checks, equivalence with the patched copy, early sign-off, scan, reset and
+chain checks) ran on the 1.0 blocks' patched RTL, and ``reg_ack_bench``
+passed on the RTL of the 1.0, low-power and tapeout blocks.
+
 Seen and left alone
 -------------------
 
