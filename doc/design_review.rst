@@ -171,7 +171,7 @@ in the following table in the same form.
    * - DR-23
      - The 4-cycle minimum is derived from the Gram engine's pass markers and from time for the far side of the register port to drop its levels. The pass markers exist only below GRAM_LANES = 8, and at 8 lanes every register without a reset sits behind a valid bit that the first reset edge clears. Three clk_core edges (2.8 ns) are shorter than one clk_reg period, so rst_core_n gives the register side no time at all (DR-21).
      - minor
-     - Specification section 2.2 now derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that the register port is covered by the master's rule and not by the reset length. From release 1.6, and release 1.6.1 for the two 1.0 blocks, the reset length covers the register port too, in every block (DR-21).
+     - Specification section 2.2 derives the minimum from one edge that clears every valid bit, two more kept for the pass markers of a two-pass engine, and one cycle lost to a pin edge inside a sampling window, and states that in every block, with the register acknowledge of section 18, this length also clears the register port in both directions (DR-21).
      - test=reset_start and the four-state netlist simulation, both with 4-cycle resets from random or unknown starts and traffic after them.
    * - DR-24
      - Edge 1 is the first edge at which the pin meets setup, but a pin that falls inside the window of the edge before is taken there at random. Every event of the edge table then comes one edge early, only the transfer at edge 1 completes, and a word given at the edge before edge 1 is lost. The plan counts lost words from the edge at which the pin fell and the outcomes table from the edge at which it is sampled low, and the interface document puts the gating at the second edge after that sampling edge, which reads as edge 3.
@@ -191,8 +191,8 @@ in the following table in the same form.
    * - DR-27
      - The register port promises that reg_ack falls within four clk_reg cycles after reg_req falls. From the edge that samples the fall, the crossing, the two core synchronizer stages and the done register take up to about 3.9 ns, and the crossing back up to 0.94 ns more, which leaves about 0.2 ns of the 5 ns clk_reg period before the done synchronizer. An arrival inside that stage's window makes it five cycles.
      - minor
-     - The interface now states five clk_reg cycles.
-     - test=regport: reg_ack falls within five clk_reg cycles after reg_req falls (the longest seen is four). The extra synchronizer cycle is not modelled.
+     - Interface section 2.3 states that reg_ack falls at the second clk_reg edge after reg_req is first taken low. With the register acknowledge of specification section 18, in every block, reg_ack is held high only by the clk_reg register of reg_req, so its fall waits for no crossing and no core register.
+     - test=reg_late_core_read and reg_late_core_write of make reg_ack_bench, on the RTL of the 1.0 blocks and of the low-power and tapeout blocks: every access of the run, the read-back of every register included, fails when reg_ack is still high at the third clk_reg edge that takes reg_req low, so the fall comes at the second edge at the latest. make reg_ack_bench_bad sees this check fail on the released 1.0 RTL, the 1.1 RTL and the unpatched tapeout RTL. The sweeps of make reg_ack_bench do not hold the fall. The port checks of the sign-off bench (test=regport and every other test) fail only when reg_ack is high at the sixth such edge; test=regport reports a longest fall of two edges in the sign-off runs of all eight blocks (builds of 1248538, 9ae5f24 and 80e2ce2).
 
 4. Review of the release 1.1 ECO
 ================================

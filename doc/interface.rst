@@ -65,13 +65,15 @@ in flight is occupied, or the output word leaves in that cycle. With
 sch_res_ready held high the words held therefore leave at one word in each
 clk_core cycle, less one cycle for each word written (result and best-group
 words alike), and a word written into an empty buffer is offered in the third
-cycle after its write. After a stall the spare word follows the next transfer
-with no gap. The block holds at most 256 words, the output word and the spare
-included. A candidate starts only while at least two places are free, and it
-takes one place, or two with the last flag. A stalled result port therefore
-stops the engine with 255 words held, or with 256 when the last candidate to
-start had the last flag and found exactly two places free. STATUS then reads
-255 or 256 in bits 24:16. Queued candidates wait, and none is lost.
+cycle after its write, or in the fourth for the result word of a candidate with
+the last flag, whose best-group word is written in the next cycle. After a
+stall the spare word follows the next transfer with no gap. The block holds at
+most 256 words, the output word and the spare included. A candidate starts
+only while at least two places are free, and it takes one place, or two with
+the last flag. A stalled result port therefore stops the engine with 255 words
+held, or with 256 when the last candidate to start had the last flag and found
+exactly two places free. STATUS then reads 255 or 256 in bits 24:16. Queued
+candidates wait, and none is lost.
 
 2.2 Channel write
 -----------------
